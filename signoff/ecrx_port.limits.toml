@@ -46,3 +46,8 @@ ir_drop_pct = 1.2
 
 [power]
 macro_mw.fakeram7_256x32 = 3.0
+
+# outline at the starting utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+max    = 9900

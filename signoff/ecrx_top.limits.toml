@@ -83,3 +83,8 @@ ir_drop_pct = 0.8
 [[goal]]
 figure = "bench_decode_interval"
 max    = 85
+
+# outline from the partition row, three times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max    = 141500
