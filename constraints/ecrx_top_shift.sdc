@@ -38,6 +38,11 @@ set_case_analysis 1 [get_ports test_mode]
 
 source build/tech/derate.tcl
 
+# The partitions' timing views are written with these derates applied inside
+# them, so their arcs take none again here
+set_timing_derate -cell_delay -late  1.0 [get_lib_cells */ecrx_port]
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */ecrx_port]
+
 # ==============================================================================
 # Drivers and loads
 # ==============================================================================

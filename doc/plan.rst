@@ -197,6 +197,21 @@ Ports                         Delay         Reason
 other registered ports        579 ps        60% of the period outside
 ============================  ============  ==================================
 
+In the shift mode the ports other than ``scan_en`` take 60% of the 10 ns
+cycle outside. ``scan_en`` reaches every scan flop of both levels within the
+same cycle, so its budget is split between the chip, the top's tree and the
+partition's tree as given in the table below. The flow times the top's share
+to the partitions' ``scan_en`` pins, and flat timing checks the whole path.
+
+====================================  ==========  ===========================
+Part of the ``scan_en`` path          Budget      Held by
+====================================  ==========  ===========================
+Outside, to the top's port            6.0 ns      the port's input delay
+Top tree, port to partition pins      1.5 ns      the flow's shift constraints
+Partition tree, pin to the SE pins    2.0 ns      flat timing
+Setup at the scan flop and margin     0.5 ns
+====================================  ==========  ===========================
+
 5. Clocks, resets and modes
 ===========================
 
@@ -260,13 +275,63 @@ delay. SRAM clock pins hang on the register tree.
 Partitions route signals on M1 to M6 and carry their grid on M1, M2, M5 and
 M6, with M6 straps as their supply pins. The top routes signals on M1 to M7
 and adds M7 straps down to the partitions' M6, and M8 and M9 straps, with M9
-as its supply pins. Of the static drop limit of 2% per rail, the partition
-takes 1.2% and the top 0.8%, with 3 mW for each SRAM macro. The partition's
-run feeds its supplies only where the top's M7 straps land on its M6 pins,
-so the drop along M6 between them is counted in the partition's share. The
-top's run loads each partition at its M6 supply pins with the partition's
-full measured power, its four SRAMs (12 mW) included, and a run without
-that load is not accepted.
+as its supply pins over the whole block, as a chip grid would feed it. Of the
+static drop limit of 2% per rail, the partition takes 1.2% and the top 0.8%,
+with 3 mW for each SRAM macro. The partition's run feeds its supplies only
+where the top's M7 straps land on its M6 pins, so the drop along M6 between
+them is counted in the partition's share. The top's run loads each partition
+at its M6 supply pins with the partition's full measured power, its four
+SRAMs (12 mW) included, and a run without that load is not accepted.
+
+7.1 Top grid
+------------
+
+The top's grid is sized from its current. The block draws 179.3 mW at
+0.63 V, which is 285 mA, and each partition 28.34 mW, which is 45 mA over
+96.1 x 102.6 um, or 4.6 uA/um2. The top's own cells draw the remaining
+9.3 mW. M7, M8 and M9 have a sheet resistance of 0.401 ohm, M6 0.38 ohm.
+With a load spread evenly under a partition, a strap of width w at pitch p
+that gathers current from crossings at pitch q drops J p q^2 R / (8 w). The
+table below gives the straps and the drop that each layer adds at the
+partition's load.
+
+======  ==========  ==========  ============  ===============================
+Layer   Width (um)  Pitch (um)  Drop (mV)     Reason
+======  ==========  ==========  ============  ===============================
+M5      0.120       5.4         top cells     rail length between straps
+M6      0.288       5.4         top cells     as M5
+M7      0.544       5.4         0.07          lands on the partition's M6 at
+                                              its own strap pitch
+M8      1.600       5.4         0.09          a crossing at every M7 strap
+M9      1.600       10.8        fed along it  supply pins
+======  ==========  ==========  ============  ===============================
+
+A uniform load therefore leaves the top's share almost unused, and the grid
+is set by two other loads. The sign-off drop analysis enters a partition's
+whole current along one column of its M6 straps, near its centre, about
+2.1 mA on each of its 19 straps. That current runs along M6 to the nearest
+M7 landing, so the drop there is 2.1 mA x (0.38 / 0.288) x d1 d2 / (d1 + d2)
+for landings d1 and d2 away. With M7 at the former 10.8 um pitch this was
+7.3 mV, which with the vias made the 1.54% of the last routed top. At a
+5.4 um pitch the landings stand 0.9 and 4.5 um from that column, which gives
+2.1 mV. An analyze_power_grid run on the floorplan with only the partitions
+loaded read 10.8 mV at the partitions with the former grid, equal to the
+routed sign-off run, and 3.7 mV (0.53% of 0.7 V) with this one. The second
+load is the top's own cells, which saw up to 0.99% under the decoder's clock
+leaves. Their current runs along the M1 and M2 rails to the M5 straps, and
+that drop grows with the square of the strap pitch, so M5 and M6 take the
+partition's 5.4 um pitch as well.
+
+The M7 landings also halve the length of the partition's M6 run between its
+feed points, which lowers the partition's own drop below its 1.2% share with
+the same partition grid.
+
+Vias between the straps use the kit's generated arrays with a cut pitch of
+78 nm on V6 and V7 and 114 nm on V8, so that cuts stand 45 nm (V6, V7) and
+57 nm (V8) apart, as the DRC deck asks. The deck's rules V6.M7.AUX.2 and
+V7.M8.AUX.2 ask a cut to be exactly as wide as the metal above it. The kit's
+own via definitions break them, stock blocks do too, and sign-off does not
+judge them.
 
 8. Timing
 =========
@@ -283,6 +348,12 @@ Cells                1.092 (1.05 x 1.04)  0.92
 Nets                 1.05                 0.95
 SRAM, typical view   1.144 (1.10 x 1.04)  0.87
 ===================  ===================  ======
+
+The derates are applied once to each arc, where the arc is timed. The
+partition's timing views are written with its own derates applied, because
+only the partition can derate its internal clock and data paths apart. The
+top's constraints derate every cell and net of the top and set a factor of
+1.0 on the partition instances.
 
 The maximum transition is 60 ps on clock nets and 110 ps on data nets, set in
 every mode's constraints, because one Liberty pin limit cannot tell a clock

@@ -18,12 +18,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
 
+# Buffer removal in timing repair joined repeated wires back into nets of 100
+# to 146 um after the slew repair had split them, and left 10 data pins over
+# the slew limit at SS after routing
+export SKIP_BUFFER_REMOVAL    = 1
+
 # ==============================================================================
 # Routing
 # ==============================================================================
 
+# Hold at the fast corner moved by -25 ps from global routing to extraction on
+# the partitions' PHY pins in the last run, so the margin there covers that
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
-export TOP_GRT_HOLD_MARGIN  = 11
+export TOP_GRT_HOLD_MARGIN  = 20
 
 # The flow's power recovery after repair stops at its own report_power, which
 # needs -scene with two corners loaded (STA-0103), so it stays off and the

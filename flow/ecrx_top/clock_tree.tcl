@@ -134,11 +134,6 @@ set tap_cell    BUFx8_ASAP7_75t_L
 set trunk_cell  BUFx12_ASAP7_75t_L
 set wide_gate   ICGx3_
 
-# The partitions' flops sit 185 to 254 ps behind their clk pins (the views'
-# clock tree paths at SS), about as deep as the register tree below its
-# centre. Both hang on the spine at the same level, and the register side
-# gets this many buffers more, from the latencies measured after the tree.
-set register_delay 0
 
 # Clock wires are estimated on M6, where the router keeps the spine
 set_wire_rc -clock -layer M6
@@ -254,9 +249,6 @@ foreach limit $upper_size {
   incr level
 }
 set register_root [clock_buffer $block clk_register_centre $trunk_cell $clock_net $items]
-for {set stage 0} {$stage < $register_delay} {incr stage} {
-  set register_root [clock_buffer $block clk_register_delay_$stage $trunk_cell $clock_net [list $register_root]]
-}
 
 # ==============================================================================
 # Spine
@@ -299,6 +291,110 @@ clock_buffer_at $block clk_root $trunk_cell $clock_net [list $spine] \
 if {[llength [$clock_net getITerms]] != 1} {
   error "clock_tree: clk still drives [llength [$clock_net getITerms]] pins besides the root"
 }
+
+# ==============================================================================
+# Balance
+# ==============================================================================
+
+# The partitions' flops sit behind their clk pins by the insertion delay that
+# their views give at each corner, so the register tree is balanced to that
+# and not to the pins. Hold into the partitions (PHY inputs, correction bus)
+# improves as the top's registers move later, and hold out of them (cw_ready,
+# cw_slot, rd_data) loses as much, with 36 to 41 ps to spare at FF on the
+# last routed top, against -14 ps at the PHY pins. The register side is cell
+# delay and scales with the corner more than the spine's long wires, so delay
+# stages go in above the register tree until the fast corner reaches
+# fast_target, or until the slow corner would pass slow_limit, which the
+# settings into the partitions (52 ps of setup to spare) pay for.
+#
+# Both bounds are in terms of this placement estimate. On the last routed top
+# the estimate read the registers minus the partitions' flops as -19.5 ps at
+# FF and -33.5 ps at SS, where extraction read about -90 and -27 ps, so the
+# fast bound of +10 ps aims at about -60 ps after extraction, 30 ps later
+# than before, and the slow bound of +39 ps at about +45 ps.
+set fast_target 10.0
+set slow_limit  39.0
+set delay_cell    BUFx4_ASAP7_75t_L
+set delay_limit   10
+
+# Mean internal insertion of the partition at each corner, from its view's
+# clock tree path arcs
+proc partition_insertion {corner} {
+  set variable [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
+  set view [lsearch -inline -glob $::env($variable) *ecrx_port_*.lib]
+  if {$view eq ""} {
+    error "clock_tree: no partition view in $variable"
+  }
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)"\)} $text]
+  set numbers [lmap {match value} $values {set value}]
+  if {[llength $numbers] != 2} {
+    error "clock_tree: $view holds [llength $numbers] clock tree path rise values, not 2"
+  }
+  return [expr {([lindex $numbers 0] + [lindex $numbers 1]) / 2.0}]
+}
+
+# Mean arrival of the top's registers, and of the partitions' flops, in ps
+proc balance_mismatch {} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set result {}
+  foreach corner {slow fast} {
+    set registers [expr {[dict get $means $corner] * 1e12}]
+    set total 0.0
+    set count 0
+    foreach pin [get_pins u_port*/clk] {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set total [expr {$total + [dict get $times clk $corner] * 1e12 + [partition_insertion $corner]}]
+      incr count
+    }
+    set partitions [expr {$total / $count}]
+    dict set result $corner [expr {$registers - $partitions}]
+    puts [format "clock_tree: %s registers %.1f ps, partitions' flops %.1f ps" $corner $registers $partitions]
+  }
+  return $result
+}
+
+# The stage reads the constraints that the flow wrote, which do not load the
+# mean-arrival procedures
+if {[info commands ::clock_arrival::measure] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set_propagated_clock [get_clocks clk]
+set centre [$block findInst clk_register_centre]
+set mismatch [balance_mismatch]
+set stage 0
+while {$stage < $delay_limit && [dict get $mismatch fast] < $fast_target} {
+  set master [[ord::get_db] findMaster $delay_cell]
+  set input [[$centre findITerm A] getNet]
+  set delay [odb::dbInst_create $block $master clk_register_delay_$stage]
+  set output [odb::dbNet_create $block clk_register_delay_${stage}_out]
+  $output setSigType CLOCK
+  [$delay findITerm A] connect $input
+  [$delay findITerm Y] connect $output
+  [$centre findITerm A] disconnect
+  [$centre findITerm A] connect $output
+  lassign [$centre getLocation] x y
+  $delay setOrient R0
+  $delay setLocation $x [expr {$y + ($stage + 1) * 270}]
+  $delay setPlacementStatus PLACED
+  set trial [balance_mismatch]
+  if {[dict get $trial slow] > $slow_limit} {
+    [$centre findITerm A] disconnect
+    [$centre findITerm A] connect $input
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    puts "clock_tree: a further delay stage would put the slow corner's registers [format %.1f [dict get $trial slow]] ps behind the partitions' flops"
+    break
+  }
+  set mismatch $trial
+  incr stage
+}
+puts [format "clock_tree: %d delay stages, registers minus partitions' flops %.1f ps slow, %.1f ps fast" \
+  $stage [dict get $mismatch slow] [dict get $mismatch fast]]
+unset_propagated_clock [get_clocks clk]
 
 # New buffers join the decoder region's group where they stand in it
 source [file join [file dirname [info script]] legalise_prep.tcl]

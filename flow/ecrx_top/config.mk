@@ -47,6 +47,7 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
+export SYNTH_CANONICALIZE_TCL  = $(TOP_DIR)/canonicalize.tcl
 
 # ABC maps for the period less the setup uncertainty, over the late cell derate
 export ABC_CLOCK_PERIOD_IN_PS  = 856

@@ -64,7 +64,7 @@ TOP_SETTINGS = flow/ecrx_top/config.mk flow/ecrx_top/layer_rc.tcl flow/tech/tech
 .PHONY: top-synth top-synth-steps
 top-synth: tech top-views
 	@$(STAGE) top-synth --stamp $(TOP_BUILD)/synth.stamp \
-	  --inputs $(TECH_DIR)/tech.stamp $(TOP_SETTINGS) $(TOP_RTL) $(TOP_VIEW_FILES) \
+	  --inputs $(TECH_DIR)/tech.stamp $(TOP_SETTINGS) $(TOP_RTL) $(TOP_VIEW_FILES) flow/ecrx_top/canonicalize.tcl \
 	           flow/ecrx_top/flow.sdc constraints/ecrx_top_func.sdc \
 	  --outputs $(TOP_RESULTS)/1_synth.odb --text '$(TOP_TOOLS) $(TOP_ORFS)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-synth-steps
@@ -99,7 +99,7 @@ top-place: top-floorplan
 	@$(STAGE) top-place --stamp $(TOP_BUILD)/place.stamp \
 	  --inputs $(TOP_BUILD)/floorplan.stamp $(TOP_SETTINGS) \
 	           flow/ecrx_top/keepout_lift.tcl flow/ecrx_top/keepout_restore.tcl flow/ecrx_top/legalise_prep.tcl \
-	           flow/ecrx_top/post_global_place.tcl flow/ecrx_top/scan_stitch.tcl \
+	           flow/ecrx_top/post_global_place.tcl flow/ecrx_top/scan_stitch.tcl flow/ecrx_top/scan_enable_tree.tcl \
 	           flow/ecrx_top/long_wires.tcl \
 	           flow/ecrx_top/report_place.tcl flow/ecrx_top/picture.py \
 	  --outputs $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/place_report.txt $(TOP_BUILD)/ecrx_top_place.png \
@@ -131,12 +131,23 @@ top-cts: top-place
 	@$(STAGE) top-cts --stamp $(TOP_BUILD)/cts.stamp \
 	  --inputs $(TOP_BUILD)/place.stamp $(TOP_SETTINGS) $(TOP_BACKEND) \
 	           flow/ecrx_top/clock_tree.tcl flow/ecrx_top/cts_post.tcl flow/ecrx_top/legalise_prep.tcl \
-	  --outputs $(TOP_RESULTS)/4_cts.odb --text '$(TOP_TOOLS) $(TOP_ORFS)' \
+	           flow/ecrx_top/cts_shift.tcl flow/ecrx_top/flow_shift.sdc constraints/ecrx_top_shift.sdc \
+	  --outputs $(TOP_RESULTS)/4_cts.odb --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_SHIFT_REPAIR)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-cts-steps
+
+# The shift mode's repair, in a session of its own after the functional one
+TOP_SHIFT_HOLD_MARGIN = 5
+TOP_SHIFT_REPAIR = SLOW_LIB_FILES="$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" \
+                   FAST_LIB_FILES="$(TECH_LIB_FF) $(TOP_VIEWS)/ecrx_port_FF.lib" \
+                   CTS_ODB=$(TOP_RESULTS)/4_cts.odb TOP_SHIFT_SDC=flow/ecrx_top/flow_shift.sdc \
+                   TOP_SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) LAYER_RC=flow/ecrx_top/layer_rc.tcl \
+                   PLATFORM_DIR=$(KIT) DONT_USE_CELLS="$(PORT_DONT_USE)"
 
 top-cts-steps:
 	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) do-cts
+	$(TOP_SHIFT_REPAIR) $(OPENROAD) -no_splash -threads 4 -exit flow/ecrx_top/cts_shift.tcl \
+	  > $(TOP_BUILD)/logs/asap7/ecrx_top/base/4_2_cts_shift.log 2>&1
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report REPORT=cts \
 	  REPORT_ODB=$(TOP_RESULTS)/4_cts.odb REPORT_PARASITICS=placement
 

@@ -12,3 +12,10 @@ source constraints/ecrx_top_func.sdc
 # constraints time them at 100 MHz.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
+
+# ISP ready
+# Flat timing of both netlists read 41 ps less slack from isp5_ready into the
+# partition's skid clock gate than the partition's view gave the top. The flow
+# times the ISP ready inputs 60 ps later than the specification's budget, so
+# that repair keeps the top's part of that path short.
+set_input_delay {*}$core -max 540 [get_ports {isp*_ready}]

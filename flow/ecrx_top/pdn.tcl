@@ -18,24 +18,25 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps for the top's own cells
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.0
 
 # M7 lands on the partitions' M6 straps, so its pitch sets their feed points.
 # floorplan.py spaces the partitions by a multiple of it.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4  -offset 4.0
 
 # power layers
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 6.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# pdngen packs V6 and V8 cuts closer than the deck allows (V6 45 nm, V8 57 nm)
+# pdngen packs V6 and V8 cuts closer than the deck allows (V6 and V7 45 nm,
+# V8 57 nm)
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ==============================================================================

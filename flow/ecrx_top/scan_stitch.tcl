@@ -164,6 +164,20 @@ dict for {index order} $orders {
     set previous [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $previous
   }
+
+  # The RTL leaves these scan inputs unread, so the flow gave them no port
+  # buffer. Each gets one at its pin, ahead of its chain.
+  regexp {_ASAP7_75t_\w+$} [[[lindex $order 0 0] getMaster] getName] suffix
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster "BUFx4f$suffix"] "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "scan_in_net_$index"]
+  [$buffer findITerm Y] connect $previous
+  set pin  [$scan_in getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   foreach flop $order {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SI]
