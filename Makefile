@@ -346,6 +346,7 @@ include flow/reset_sim.mk
 include flow/scan_flush.mk
 include flow/flat_timing.mk
 include flow/directed.mk
+include flow/handoff.mk
 
 # ==============================================================================
 # Continuous integration

@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# handoff_manifest.py    Manifest of one level's hand-off files
+# ------------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+STAGES  = ["synth", "floorplan", "place", "cts", "grt", "route", "eco", "finish", "views"]
+CORNERS = ["SS", "TT", "FF"]
+MODES   = ["func", "shift"]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as reader:
+        for block in iter(lambda: reader.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def commit():
+    """HEAD, marked dirty when a tracked file differs from it."""
+    try:
+        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        sys.exit(f"handoff_manifest: git gave no commit ({error})")
+    return head + ("-dirty" if changed else "")
+
+
+def files(level, views, odb, constraints, tech):
+    """Each hand-off file with its kind, corner or mode, and the files it comes from."""
+    spef = views / f"{level}.spef"
+    gds = "layout, GDSII, with the partitions' layout" if level == "ecrx_top" else "layout, GDSII"
+    rows = [
+        (f"{level}.gds", gds, "-", [views / f"{level}.gds"]),
+        (f"{level}.lef", "abstract, used layers blocked save the pins", "-", [views / f"{level}.lef"]),
+        (f"{level}.v", "netlist without fill, tap and decap cells", "-", [odb]),
+        (f"{level}_physical.v", "netlist with fill, tap and decap cells and supplies", "-", [odb]),
+        (f"{level}.spef", "parasitics, one RC rule set", "SS TT FF", [spef]),
+    ]
+    rows += [(f"{level}_{corner}.lib", "timing model", corner, [views / f"{level}_{corner}.lib"]) for corner in CORNERS]
+    rows += [(f"{level}_{mode}.sdc", "constraints as timed on the routed tree", mode,
+              [odb, spef, constraints / f"{level}_{mode}.sdc"]) for mode in MODES]
+    rows += [("tech/derate.tcl", "derates and transition limits of make tech", "all", [tech / "derate.tcl"]),
+             ("tech/liberty.mk", "Liberty lists of make tech, build paths", "SS TT FF", [tech / "liberty.mk"])]
+    return rows
+
+
+def kit_libraries(liberty_mk, kit):
+    """Liberty copies of make tech by corner, with the kit file that each copies."""
+    text = liberty_mk.read_text().replace("\\\n", " ")
+    found = []
+    for corner in CORNERS:
+        match = re.search(rf"^TECH_LIB_{corner}\s*=\s*(.*)$", text, re.M)
+        if not match or not match.group(1).split():
+            sys.exit(f"handoff_manifest: {liberty_mk} lists no TECH_LIB_{corner}")
+        for path in match.group(1).split():
+            origin = kit / "lib" / "NLDM" / Path(path).name
+            if not origin.is_file():
+                sys.exit(f"handoff_manifest: {Path(path).name} is not in the kit at {origin.parent}")
+            found.append((corner, Path(path).name, origin))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--dir", required=True, type=Path, help="the level's hand-off folder")
+    parser.add_argument("--views", required=True, type=Path)
+    parser.add_argument("--odb", required=True, type=Path, help="the final database")
+    parser.add_argument("--constraints", required=True, type=Path, help="folder of the mode constraints")
+    parser.add_argument("--tech", required=True, type=Path, help="folder of make tech")
+    parser.add_argument("--stamps", required=True, type=Path, help="build folder of the level")
+    parser.add_argument("--signoff", required=True, type=Path, help="the sign-off report.json of the level")
+    parser.add_argument("--kit", required=True, type=Path)
+    args = parser.parse_args()
+
+    # Sign-off report and its inputs
+    if not args.signoff.is_file():
+        sys.exit(f"handoff_manifest: missing sign-off report {args.signoff}")
+    report = json.loads(args.signoff.read_text())
+    inputs = report.get("inputs")
+    if not isinstance(inputs, dict) or not inputs:
+        sys.exit(f"handoff_manifest: {args.signoff} lists no inputs")
+    judged_hashes = set(inputs.values())
+
+    # Stage stamps
+    stamps = []
+    for stage in STAGES:
+        path = args.stamps / f"{stage}.stamp"
+        if path.is_file():
+            record = json.loads(path.read_text())
+            stamps.append(f"{stage:<10} {record['hash']}  {record['seconds']:>7.1f} s")
+    for stage in ("finish", "views"):
+        if not (args.stamps / f"{stage}.stamp").is_file():
+            sys.exit(f"handoff_manifest: missing stamp {args.stamps / f'{stage}.stamp'}")
+    tech_stamp = args.tech / "tech.stamp"
+    if not tech_stamp.is_file():
+        sys.exit(f"handoff_manifest: missing stamp {tech_stamp}")
+    stamps.append(f"{'tech':<10} {json.loads(tech_stamp.read_text())['hash']}")
+
+    # Hand-off files
+    rows = []
+    hashes = {}
+    for name, kind, scope, sources in files(args.level, args.views, args.odb, args.constraints, args.tech):
+        path = args.dir / name
+        if not path.is_file() or path.stat().st_size == 0:
+            sys.exit(f"handoff_manifest: missing or empty {path}")
+        for source in sources:
+            if not source.is_file():
+                sys.exit(f"handoff_manifest: missing source {source}")
+            hashes.setdefault(source, sha256(source))
+        digest = sha256(path)
+        judged = [str(source) for source in sources if hashes[source] in judged_hashes]
+        if digest in judged_hashes:
+            judged = ["this file"]
+        rows.append((name, kind, scope, path.stat().st_size, digest,
+                     ", ".join(str(source) for source in sources), ", ".join(judged) or "none"))
+    listed = {args.dir / row[0] for row in rows} | {args.dir / "MANIFEST.txt"}
+    extra = [path for path in args.dir.rglob("*") if path.is_file() and path not in listed]
+    if extra:
+        sys.exit(f"handoff_manifest: unlisted files {' '.join(str(path) for path in extra)}")
+
+    lines = [f"Hand-off files of {args.level}",
+             "Generated by scripts/handoff_manifest.py, from the folder it lists.", "",
+             f"Commit       {commit()}",
+             f"Sign-off     {args.signoff}, verdict {report.get('verdict')}, signoff {report.get('version')}",
+             f"             sha256 {sha256(args.signoff)}",
+             "Parasitics   One SPEF serves SS, TT and FF, since the kit has one RC rule set",
+             "             (rcx_patterns.rules). Sign-off extracted its own with the same values.",
+             "", "Stage stamps (content hash of each stage's inputs, build time)", ""]
+    lines += [f"  {line}" for line in stamps]
+
+    widths = [max(len(str(row[column])) for row in rows) for column in range(4)]
+    lines += ["", "Files (sources are the files each was copied or written from; judged names those",
+              "among them, or the file itself, that the sign-off report read)", ""]
+    for name, kind, scope, size, digest, sources, judged in rows:
+        lines.append(f"  {name:<{widths[0]}}  {kind:<{widths[1]}}  {scope:<{widths[2]}}  "
+                     f"{size:>{widths[3]}}  {digest}")
+        lines.append(f"  {'':<{widths[0]}}  from {sources}")
+        lines.append(f"  {'':<{widths[0]}}  judged {judged}")
+
+    libraries = kit_libraries(args.tech / "liberty.mk", args.kit)
+    lines += ["", "Kit Liberty files, not in the hand-off. make tech copies each with its pin",
+              "max_transition clipped to 110 ps, and those copies serve the flow's repair.", "",
+              f"  Kit folder {libraries[0][2].parent}", ""]
+    for corner, name, origin in libraries:
+        lines.append(f"  {corner}  {name:<46}  {sha256(origin)}")
+
+    (args.dir / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+    print(f"handoff_manifest: {len(rows)} files of {args.level} in {args.dir / 'MANIFEST.txt'}")
+
+
+if __name__ == "__main__":
+    main()
