@@ -274,29 +274,59 @@ that load is not accepted.
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. The uncertainty
 is 29 ps for setup and 8 ps for hold. OCV and aging combine as a product for
 late paths and as a sum for early paths, the more pessimistic way in each
-case. The derates are given in the table below.
-
-===================  ===================  ======
-Object               Late                 Early
-===================  ===================  ======
-Cells                1.092 (1.05 x 1.04)  0.92
-Nets                 1.05                 0.95
-SRAM, typical view   1.144 (1.10 x 1.04)  0.87
-===================  ===================  ======
-
-The maximum transition is 60 ps on clock nets and 110 ps on data nets, set in
-every mode's constraints, because one Liberty pin limit cannot tell a clock
-net from a data net. At most 32% of the cells at each level are SLVT.
+case. The derates and the transition limits that follow are set up by
+``make tech`` and listed in section 9. At most 32% of the cells at each level
+are SLVT.
 
 9. Technology set-up
 ====================
 
 ``make tech`` generates the tightened set-up from the installed kit into the
-build folder. It writes the derate and limit file that every mode's
-constraints source, and copies of the kit's Liberty files with the data
-transition limit of 110 ps as their pin limit, for the flow's repair. It
-changes no layer, rule or cell, so the kit's decks still apply. These files
-are part of the hand-off of both levels.
+build folder. It writes a derate and limit file, ``derate.tcl``, which every
+mode's constraints source, and a copy of each of the kit's Liberty files
+that the flow reads, with a lower pin limit for the flow's repair. It
+changes no layer, rule or cell, so the kit's decks still apply. The derate
+file and the Liberty lists are part of the hand-off of both levels. The
+Liberty copies are not, since they differ from the kit's files only in
+their pin limits.
+
+Every value that ``make tech`` adds is listed with its origin in the table
+below.
+
+========================  ========  =============================================
+Value                     Setting   Origin
+========================  ========  =============================================
+Cell delay, late          1.092     OCV 5% and aging +4%, 1.05 x 1.04
+Cell delay, early         0.92      OCV 5% and aging -3%, 1 - 0.05 - 0.03
+Net delay, late           1.05      OCV 5%
+Net delay, early          0.95      OCV 5%
+SRAM delay, late          1.144     OCV 10% for a view that is typical only, and
+                                    aging +4%, 1.10 x 1.04
+SRAM delay, early         0.87      1 - 0.10 - 0.03
+SRAM setup check, late    1.144     as the SRAM's late delay
+SRAM hold check           none      an early derate would relax the check
+Clock transition          60 ps     the specification's limit at SS, in every
+                                    mode
+Data transition           110 ps    the specification's limit at SS, in every
+                                    mode, on data paths and the whole design
+Liberty pin limit         110 ps    the data limit, as ``max_transition`` and
+                                    ``default_max_transition`` in place of the
+                                    kit's 320 ps on standard cells and 227 ps on
+                                    ``fakeram7_256x32``
+========================  ========  =============================================
+
+The SRAM derates apply to ``fakeram7_256x32``, the only macro, whose one
+view is typical and serves every corner. The transition limits are set in
+the constraints with ``set_max_transition``, because one Liberty pin limit
+cannot tell a clock net from a data net. The Liberty copies hold only the
+data limit, so that the flow's repair works to it on every pin, and the
+constraints hold the clock nets to 60 ps.
+
+That the delays carry these factors was shown once on the routed partition
+of its sign-off run, at SS and at FF, by timing the same paths with and
+without the derates (run record *Technology derates on timed paths*). Cell
+arcs came out at 1.0920 late and 0.9200 early, nets at 1.0500 and 0.9500,
+and the SRAM's clock-to-output arc at 1.144 and 0.870.
 
 10. Measured sizes
 ==================
