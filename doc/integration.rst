@@ -1,0 +1,478 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst    Integration notes for the chip team
+.. ----------------------------------------------------------------------------
+
+=================================
+Kunzum-ECRX integration notes
+=================================
+
+Kunzum-ECRX is the camera front end of the chip. It takes six SLVS-EC ports
+of four lanes each from the PHY macros, corrects every lane's RS(255,239)
+codewords in one shared decoder and streams each port's payload to the ISP.
+It is handed over as two hardened levels in ASAP7. The partition
+``ecrx_port`` serves one camera port and is placed six times inside the top
+``ecrx_top``, which holds the decoder, the scheduler, the APB registers and
+the error counters. The chip instantiates ``ecrx_top`` only.
+
+What is seen at the ports and registers is given in the
+*Kunzum-ECRX interface specification*. These notes give what the chip needs
+to place, connect, time, power and test the block.
+
+1. Runs behind the figures
+==========================
+
+Every measured figure in these notes names the run that made it, by the
+short names in the table below. The hand-off files of both levels come from
+the same databases, whose stage stamps each level's manifest lists (finish
+stamp ``20ddcedc`` for the partition, ``0a525e02`` for the top). The figures
+will be replaced by those of the closing run.
+
+========  ======================================================================
+Run       What it is
+========  ======================================================================
+P-SO      sign-off of ``ecrx_port`` on its routed database, ``signoff`` 1.6d,
+          SIGNOFF PASS
+T-SO      sign-off of ``ecrx_top`` on its routed database with the partition's
+          views, ``signoff`` 1.6d, SIGNOFF FAIL (section 13)
+P-CT      ``make clock_trunk`` on the partition's final database
+T-CT      ``make top-clock-trunk`` on the top's final database
+HC        ``make handoff_check`` on the hand-off files of both levels
+FT        ``make flat_timing`` on both levels' final netlists (flat timing
+          run record, section 3)
+========  ======================================================================
+
+2. Hand-off files
+=================
+
+``make handoff`` builds the views of both levels and collects them, with a
+manifest, into ``build/handoff/ecrx_port`` and ``build/handoff/ecrx_top``.
+The files of each level are given in the table below, for a level named
+LEVEL.
+
+========================  =====================================================
+File                      Content
+========================  =====================================================
+``LEVEL.gds``             layout, the top's with the partitions' layout
+``LEVEL.lef``             abstract, every used layer blocked save the pins
+``LEVEL.v``               netlist without fill, tap and decap cells, for timing
+                          and simulation
+``LEVEL_physical.v``      netlist with fill, tap and decap cells and the supply
+                          connections, for LVS and power analysis
+``LEVEL.spef``            parasitics, one file for SS, TT and FF, since the
+                          kit has one RC rule set
+``LEVEL_<corner>.lib``    timing model of ``func`` at SS, TT and FF
+``LEVEL_<mode>.sdc``      constraints of ``func`` and ``shift`` as timed on the
+                          routed tree
+``tech/derate.tcl``       derates and transition limits of ``make tech``
+``tech/liberty.mk``       Liberty lists of ``make tech`` by corner
+``MANIFEST.txt``          each file's kind, corner or mode, size, sha256 and
+                          source, the commit, the stage stamps and the
+                          sign-off report it was judged by
+========================  =====================================================
+
+The Liberty files of the kit are not handed over, not even the copies that
+``make tech`` writes with a lower pin limit. The manifest lists each with
+its file in the kit. Timing with the kit's own files gives the same delays.
+
+3. Outline and pins
+===================
+
+3.1 Partition
+-------------
+
+``ecrx_port`` is a block of 96.066 x 102.6 um (9,856 um2), placed in R0
+only. Its pins are given in the table below.
+
+============  ======  =====  ===========  ==========================================
+Edge          Layer   Pins   Span (um)    Ports
+============  ======  =====  ===========  ==========================================
+north         M5      164    2.3 - 93.8   ISP stream, codeword ready, read grant and
+                                          stream, correction, events, settings,
+                                          ``clk`` at x = 48.0, ``rst_n``, test
+south         M5      84     2.1 - 93.9   ``phy_data[79:0]``, ``phy_valid[3:0]``
+east, west    -       0      -            none
+============  ======  =====  ===========  ==========================================
+
+3.2 Top
+-------
+
+``ecrx_top`` is a block of 650.592 x 216.864 um (141,090 um2), with a core
+inset of 1.08 um on every side. Its 885 signal pins are given in the table
+below.
+
+============  ======  =====  =============  ========================================
+Edge          Layer   Pins   Span (um)      Ports
+============  ======  =====  =============  ========================================
+south         M5      506    9.5 - 641.3    ``phy<P>_*`` under partition P, ``clk``
+                                            at x = 324.384 and ``rst_n`` at
+                                            x = 326.352 in the middle channel
+north         M7      228    79.2 - 540.2   ``isp<P>_*`` above partition P, port 5
+                                            just west of the keep-out
+west          M4      151    111.9 - 213.8  APB, ``irq``, ``pclk``, ``presetn``,
+                                            ``test_mode``, ``scan_en``, ``scan_*``
+east          -       0      -              none
+============  ======  =====  =============  ========================================
+
+The six partitions stand in a row along the south edge, in R0, with
+channels of 11.934 um between them. Their lower left corners are given in
+the table below.
+
+=============  ===========  ==========
+Instance       x (um)       y (um)
+=============  ===========  ==========
+``u_port0``    7.344        7.29
+``u_port1``    115.344      7.29
+``u_port2``    223.344      7.29
+``u_port3``    331.344      7.29
+``u_port4``    439.344      7.29
+``u_port5``    547.344      7.29
+=============  ===========  ==========
+
+4. Keep-out and blockages
+=========================
+
+The northeast corner of the top is kept free for the thermal sensor and the
+process monitor. The blockages of both levels are given in the table below.
+
+==================  ==========================  =========  ================================
+Level               Region (um)                 Layers     Purpose
+==================  ==========================  =========  ================================
+``ecrx_top``        x 542.160 - 650.592,        M1 - M9,   keep-out, no cell, wire or via
+                    y 130.118 - 216.864         V1 - V8    of the block
+``ecrx_top``        whole outline, in the LEF   M1 - M9    abstract, so the chip routes
+                                                           nothing over the block
+``ecrx_port``       whole outline, in the LEF   M1 - M6    abstract, so the top routes over
+                                                           the partitions on M7 to M9 only
+==================  ==========================  =========  ================================
+
+A search of the handed-over GDS found no cell and no metal or via shape in
+the keep-out. It holds the placement blockage, which the GDS carries on the
+unmapped layer 31/0, and the text labels of the cells along its west edge.
+``u_port5`` ends 20.23 um below it. The top's abstract blocks every layer
+over the whole outline, the keep-out included, so a chip floorplan that
+places the sensor and monitor there needs an abstract with the keep-out cut
+out (section 13).
+
+5. Clocks
+=========
+
+5.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes, given in the table below. ``clk``
+and ``pclk`` are asynchronous to each other, and neither has a generated or
+divided clock.
+
+=========  ========================  =========  =========  ===================
+Clock      Pin                       ``func``   ``shift``  Uncertainty
+=========  ========================  =========  =========  ===================
+``clk``    south, middle channel     964.5 ps   10 ns      29 ps setup, 8 ps
+                                                           hold
+``pclk``   west                      10 ns      10 ns      29 ps setup, 8 ps
+                                                           hold
+=========  ========================  =========  =========  ===================
+
+Clock transitions are held to 60 ps inside the block, and the constraints
+drive each clock pin from a ``BUFx4`` cell, as every other input.
+
+5.2 Latency and skew
+--------------------
+
+Latency runs from the level's clock pin to its registers. The first table
+gives the derated latency of each register's clock pin as the sign-off runs
+list it, whose mean is the run's clock arrival. Times are in ps.
+
+=============  ======  ======  =====  =====  =====  =====  =====
+Level          Clock   Corner  Min    Max    Mean   Skew   Run
+=============  ======  ======  =====  =====  =====  =====  =====
+``ecrx_port``  clk     SS      203.5  245.2  221.8  41.7   P-SO
+``ecrx_port``  clk     TT      147.7  179.2  162.0  31.5   P-SO
+``ecrx_port``  clk     FF      116.0  142.1  128.1  26.1   P-SO
+``ecrx_top``   clk     SS      348.3  480.9  380.6  132.5  T-SO
+``ecrx_top``   clk     TT      261.4  367.5  285.8  106.2  T-SO
+``ecrx_top``   clk     FF      212.5  304.6  232.8  92.1   T-SO
+``ecrx_top``   pclk    SS      126.3  146.4  130.0  20.1   T-SO
+``ecrx_top``   pclk    TT      94.5   114.3  98.2   19.9   T-SO
+``ecrx_top``   pclk    FF      76.6   96.6   80.4   20.0   T-SO
+=============  ======  ======  =====  =====  =====  =====  =====
+
+The clock trunk reports give the rise arrival at the sinks of ``clk``
+without derates, at SS and FF only, in the table below.
+
+=============  ======  =====  =====  =====  =====
+Level          Corner  Min    Max    Skew   Run
+=============  ======  =====  =====  =====  =====
+``ecrx_port``  SS      194.0  251.3  57.3   P-CT
+``ecrx_port``  FF      106.4  140.3  33.8   P-CT
+``ecrx_top``   SS      339.2  480.3  141.1  T-CT
+``ecrx_top``   FF      201.8  296.3  94.5   T-CT
+=============  ======  =====  =====  =====  =====
+
+The top's registers in these tables are its own. A register inside a
+partition sees the top's latency to the partition's ``clk`` pin followed by
+the partition's own, which the partition's timing model carries in its
+arcs.
+
+6. Port budgets
+===============
+
+Each input and output delay counts from the mean clock arrival at the
+level's registers. In the handed-over constraints this is a reference
+register, the one nearest the mean at SS, named with ``-reference_pin``. The
+constraints drive every input from a ``BUFx4`` cell and load every output
+with 10 fF. The budgets of the top by mode are given in the table below.
+
+=================================  ============================  ==================
+Ports                              ``func``                      ``shift``
+=================================  ============================  ==================
+``phy<P>_data``, ``phy<P>_valid``  390 ps in                     6 ns in
+``isp<P>`` outputs                 480 ps out                    6 ns out
+``isp<P>_ready``                   480 ps in                     6 ns in
+``apb_*`` inputs                   4.0 ns in                     6 ns in
+APB outputs, ``irq``               4.0 ns out                    6 ns out
+``test_mode``, ``scan_en``         578.7 ps in, held at 0        held at 1
+``scan_in``                        false path                    6 ns in
+``scan_out``                       false path                    6 ns out
+``rst_n``                          one ``clk`` period to the     one ``clk`` period
+                                   synchronizer, no hold check
+``presetn``                        one ``pclk`` period to the    one ``pclk`` period
+                                   synchronizer, no hold check
+=================================  ============================  ==================
+
+The minimum delay is 0 on every port. The partition's own budgets, to
+which it was closed, are given in the table below.
+
+=================================  ============================  ==================
+Ports                              ``func``                      ``shift``
+=================================  ============================  ==================
+``phy_data``, ``phy_valid``        450 ps in                     6 ns in
+``isp`` outputs                    650 ps out                    6 ns out
+``isp_ready``                      650 ps in                     6 ns in
+other registered ports             578.7 ps, 60% of the period   6 ns
+=================================  ============================  ==================
+
+7. Power
+========
+
+Each level has one supply pair, VDD and VSS. The supplies of both levels
+are given in the table below. Power is at TT on the bench's workload in
+``func``, and the current is taken at 0.70 V, the voltage of the sign-off
+drop analysis.
+
+=======================  ===========================  ===========================
+Quantity                 ``ecrx_port``                ``ecrx_top``
+=======================  ===========================  ===========================
+Supply pins              M6, 19 straps a net, 0.288   M9, 30 straps a net, 1.6 um
+                         um wide at 5.4 um pitch      wide
+Grid layers              M1, M2, M5, M6               M7 onto the partitions'
+                                                      M6, M8, M9
+Power                    28.34 mW (P-SO)              179.3 mW with the six
+                                                      partitions (T-SO)
+Current at 0.70 V        40.5 mA                      256.2 mA
+Share of the 2% drop     1.2%                         0.8%
+Drop on VDD              1.04% (P-SO)                 1.54% (T-SO)
+Drop on VSS              1.19% (P-SO)                 1.42% (T-SO)
+=======================  ===========================  ===========================
+
+The top's figures hold the six partitions at 28.34 mW each, so the top's
+own cells take 9.3 mW (13.3 mA). The static drop limit of 2% per rail is
+shared out between the levels because their drops add. The partition's
+analysis feeds its supplies at the 152 points where the top's M7 straps
+land on its M6 pins, so the drop along M6 between them counts in the
+partition's share. The top misses its share (section 13).
+
+8. Resets
+=========
+
+The block has three resets, given in the table below. What each reset does
+alone, and what an access at a reset's edge does, are given in the
+*Kunzum-ECRX interface specification*, sections 6.2, 7 and 8.
+
+=============  ===========================  ===============================================
+Reset          Assertion                    Release
+=============  ===========================  ===============================================
+``rst_n``      asynchronous, active low     two-flop synchronizer on ``clk``, outputs
+                                            out of reset 6 ``clk`` edges later
+``presetn``    asynchronous, active low     two-flop synchronizer on ``pclk``, outputs
+                                            out of reset 3 ``pclk`` edges later
+port reset     ``CTRL.PORT_RST``, per port  after the decoder has retired the port's
+                                            codewords, at most 260 cycles
+=============  ===========================  ===============================================
+
+Every flop save the synchronizers resets synchronously, so both clocks must
+run while their reset is asserted. The sequence below was simulated with
+``make reset_sim``, which holds ``rst_n`` for 50.3 ns (52 ``clk`` cycles)
+and ``presetn`` for 51.7 ns with both clocks running, and then finds all 33
+control outputs known. A shorter reset was not simulated.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0, start ``clk`` and ``pclk``, and
+   assert ``rst_n`` and ``presetn``.
+2. Keep both asserted for at least 52 ``clk`` cycles and 5 ``pclk`` cycles.
+3. Release them in either order.
+4. Wait for ``STATUS.CORE_READY`` before any access to CTRL, SNAPSHOT or
+   COUNT.
+5. Set ``CTRL.PORT_EN`` for the ports in use. Every port is off after
+   ``rst_n``.
+
+With ``test_mode`` at 1 the synchronizers are bypassed and the reset pins
+reach the flops directly, so that scan controls them.
+
+9. Test
+=======
+
+9.1 Scan chains
+---------------
+
+The block has full scan on 29 chains, given in the table below. Chains do
+not mix clocks. Chain lengths are from the scan flush runs on the final
+netlists (``make scan_flush scan_flush_top``) and the top's placement with
+scan chains (top placement record).
+
+===========  ==============================  ==========  ===============
+Chains       Flops                           Clock       Pins
+===========  ==============================  ==========  ===============
+0 to 23      chain C of port P is 4P + C,    ``clk``     ``scan_in[23:0]``,
+             1,207 flops each                            ``scan_out[23:0]``
+24 to 27     the top's own, 1,833 to 1,834   ``clk``     ``scan_in[27:24]``,
+             flops each                                  ``scan_out[27:24]``
+28           the top's own, 137 flops        ``pclk``    ``scan_in[28]``,
+                                                         ``scan_out[28]``
+===========  ==============================  ==========  ===============
+
+All 29 chains shift through the final netlists of both levels, 36,438 scan
+flops in all (scan flush runs). Four flops of the reset synchronizers have no scan twin and
+stay out of the chains.
+
+9.2 Protocol
+------------
+
+``test_mode`` is held at 1 for the whole test. It bypasses the reset
+synchronizers, holds the banks idle so that shifting cannot write them, and
+makes every clock gate follow ``scan_en``. ``scan_en`` at 1 selects the
+chains. Both clocks shift at 100 MHz. In ``shift`` every scan input and
+output has a budget of 6 ns of the 10 ns period, and ``scan_en`` is held at
+1 by case analysis, so its own timing is not checked there. Capture is not
+timed as a mode of its own.
+
+Flat timing of the top with its partitions (FT) finds that ``scan_en`` does
+not reach the partitions' scan flops within its budget. At SS, 8,473 pins
+miss by up to 1,063 ps with 6 ns of input delay. Until the scan-enable trees
+are rebuilt, ``scan_en`` must settle within 4.93 ns of the shift clock's
+mean arrival, or the shift clock must be slower.
+
+Timing ``shift`` with OpenSTA 3.1 and the kit's Liberty needs the line that
+the handed-over ``shift`` constraints carry for every clock gate,
+``set_logic_dc`` on its SE pin. Without it the timer turns off the rising
+arc of a clock gate whose SE pin is held at 1, and every gated flop goes
+untimed.
+
+10. Timing views and derates
+============================
+
+The views assume the technology set-up of the *Kunzum-ECRX design plan*,
+section 9: OCV and aging derates on every cell and net, a wider derate on
+the SRAM, whose only view is typical, and transition limits of 60 ps on
+clocks and 110 ps on data. The partition's Liberty views are written with
+the partition's derates applied, and the top's constraints exclude the
+partition instances from the top's own derates, so each arc is derated
+once. The runs of section 1 were made before that exclusion, with the top
+derating the partitions' arcs a second time, so their figures on paths
+through a partition are pessimistic.
+
+Each Liberty view models ``func`` at one corner, with the tree's own
+latency and no source latency. For ``shift`` at the chip level, time the
+netlist with its SPEF and ``LEVEL_shift.sdc``. Sign-off judged the
+partition's views (run T-SO reads them) but not the top's.
+
+The hand-off check (HC) reads each level's handed-over netlist, SPEF and
+constraints in a fresh ``sta`` session, the top with the partition's Liberty
+view as its macro, and compares setup and hold WNS with sign-off at SS and
+FF in both modes. A figure passes within 5 ps. The handed-over constraints
+fix the reference register of the port budgets at SS, while sign-off
+chooses it again at each corner, and the differences measured, all at FF,
+come from that. The results are given in the table below, in ps.
+
+=============  =====  ======  ===========  ==========  ===========  ==========
+Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
+=============  =====  ======  ===========  ==========  ===========  ==========
+``ecrx_port``  func   SS      25.2         25.2        14.5         14.5
+``ecrx_port``  func   FF      151.2        153.4       6.4          6.4
+``ecrx_port``  shift  SS      3,710.7      3,710.7     14.5         14.5
+``ecrx_port``  shift  FF      3,836.7      3,838.9     6.4          6.4
+``ecrx_top``   func   SS      32.5         32.5        2.0          2.0
+``ecrx_top``   func   FF      218.6        219.0       -15.6        -14.0
+``ecrx_top``   shift  SS      2,977.1      2,977.1     -92.2        -92.2
+``ecrx_top``   shift  FF      3,437.0      3,436.6     -53.7        -52.1
+=============  =====  ======  ===========  ==========  ===========  ==========
+
+11. Estimates
+=============
+
+``fakeram7_256x32`` has one view, typical, with no corner of its own. The
+figures in the table below rest on it and are estimates.
+
+===================================  ============================================
+Figure                               Reason
+===================================  ============================================
+Power of both levels (section 7)     the banks' power is what the model and
+                                     3 mW a bank state, and 23.68 of the
+                                     partition's 28.34 mW are its banks (P-SO)
+Drop of both levels (section 7)      it rests on that power
+Timing of paths at a bank            the typical view, derated by 1.144 late
+                                     and 0.87 early, stands in for SS and FF
+The banks' minimum period            0.8075 ns at every corner (P-SO), from the
+                                     typical view
+===================================  ============================================
+
+No arc of the partition's timing view passes through a bank, since every
+boundary signal of the partition is driven and captured by a flop.
+
+12. Conditions on the system
+============================
+
+The block relies on the conditions below, which lie outside it.
+
+- The cameras' encoders use the generator polynomial whose roots are
+  alpha^0 to alpha^15, as the *Kunzum-ECRX interface specification*,
+  section 1.5, gives it. An encoder with another first root is not
+  compatible.
+- The PHY macros deliver each lane's words already retimed into ``clk``
+  (section 1.1 of the specification), within the 390 ps input budget.
+- ``test_mode`` is static, and 0 in functional operation.
+
+13. Open items
+==============
+
+The open items are given in the table below, each with its figure and run.
+The block is not signed off.
+
+=========================================  =====================================================
+Item                                       State
+=========================================  =====================================================
+Top hold                                   -14.0 ps at FF over 368 PHY inputs of the
+                                           partitions and -2.3 ps at TT, and in ``shift``
+                                           -92.2 ps at SS at ``scan_in[24]`` and -52.1 ps at
+                                           FF (T-SO)
+Top data slew                              10 pins over 110 ps at SS, worst 166.5 ps, and one
+                                           scan input joined to its first flop without a
+                                           buffer (T-SO)
+Top static drop                            1.54% against its 0.8% share (T-SO)
+Top RTL comparison                         90 of the decoder's registers differ or are
+                                           unmatched, while the final netlist is equivalent
+                                           to the synthesized one (T-SO)
+Clock trunk wire below the trunk layers    partition 8.79% below M5 (P-CT), top 10.24% below M6
+                                           (T-CT), against 5%
+Flat timing                                setup -8.9 ps at ``isp5_ready``, hold -19.7 ps at
+                                           FF, ``scan_en`` -1,063 ps in ``shift`` (FT)
+Partition drop margin                      1.19% against 1.2%, resting on the banks' typical
+                                           view (P-SO)
+Derates of the partitions' arcs            the figures of these notes were timed with the top
+                                           derating them again (section 10)
+Keep-out in the top's abstract             the LEF blocks the keep-out with the rest of the
+                                           outline (section 4)
+Capture timing                             not timed as a mode of its own (section 9.2)
+Hand-off check                             compares WNS only, at SS and FF. The partition's
+                                           FF model at SS moved the top's hold by 40 ps but
+                                           its setup by 2.6 ps, inside the tolerance
+                                           (hand-off record)
+=========================================  =====================================================

@@ -1,0 +1,119 @@
+.. ----------------------------------------------------------------------------
+.. handoff.rst    Run record: hand-off files of both levels and their check
+.. ----------------------------------------------------------------------------
+
+=====================================
+Hand-off files and their check
+=====================================
+
+1. Run
+======
+
+``make handoff-collect`` and ``make test_handoff_check`` were run on the
+routed databases, views and sign-off reports of the last signed pass of
+both levels: the partition's sign-off run (SIGNOFF PASS) and the top's
+(SIGNOFF FAIL). The view and finish stages were not run again, so
+``make handoff`` itself, which builds them first, was not run. The Liberty
+lists of ``make tech`` name the build folder of that pass, and the run read
+the same Liberty copies from this build folder instead, by setting
+``TECH_LIB_SS``, ``TECH_LIB_TT`` and ``TECH_LIB_FF`` on the command line.
+
+Collecting both levels took about 8 minutes, most of it in the two top
+sessions that write the mode constraints. The check took about 3 minutes,
+four ``sta`` sessions at a time.
+
+2. Collection
+=============
+
+The logic netlist written from each final database came out byte for byte
+the flow's final netlist (``6_final.v``), so both ways of leaving out the
+fill, tap and decap cells agree. The handed-over SPEF of each level holds
+the values of sign-off's own extraction: the two files differ only in the
+date and the hierarchy divider.
+
+The views stage writes its ``LEVEL.sdc`` before the SPEF is read, so its
+port budgets took their reference register from a tree without wire
+delays (``g_lane[0].u_assemble/byte_value[0]`` in the partition). The
+hand-off writes each mode's constraints after the SPEF, as sign-off reads
+them, and picks ``g_lane[3].u_bank/hold_address[1]``, the register that
+sign-off took at SS.
+
+In ``shift`` the first constraints written left every gated flop untimed.
+OpenSTA 3.1 turns off the unconditioned arc of the kit's clock gate once
+the condition ``ENA + !ENA*SE`` holds, and that arc carries the rising
+edge. The partition's ``shift`` hold read 27.6 ps against sign-off's
+14.5 ps, at an ungated flop, and setup differed by 4.6 ps through the
+reference register. The Liberty copy of the sign-off run has no such
+condition on the clock gate. The hand-off session now holds each clock gate's SE pin unknown
+(``set_logic_dc``) before it reads ``shift``, and the written constraints
+keep the line. The timer warns once a gate (warning 1521), which the check
+accepts for SE pins only.
+
+3. View check
+=============
+
+Each level was timed from its hand-off files in ``sta``, and the top read
+the partition's Liberty view as its macro. WNS in ps against the sign-off
+report of the level:
+
+::
+
+    Mode   Corner  Check       Views  Sign-off  Difference  Verdict
+    ecrx_port
+    func   SS      setup        25.2      25.2         0.0  pass
+    func   SS      hold         14.5      14.5         0.0  pass
+    func   FF      setup       151.2     153.4        -2.2  pass
+    func   FF      hold          6.4       6.4         0.0  pass
+    shift  SS      setup      3710.7    3710.7        -0.0  pass
+    shift  SS      hold         14.5      14.5         0.0  pass
+    shift  FF      setup      3836.7    3838.9        -2.2  pass
+    shift  FF      hold          6.4       6.4         0.0  pass
+    ecrx_top
+    func   SS      setup        32.5      32.5         0.0  pass
+    func   SS      hold          2.0       2.0        -0.0  pass
+    func   FF      setup       218.6     219.0        -0.4  pass
+    func   FF      hold        -15.6     -14.0        -1.7  pass
+    shift  SS      setup      2977.1    2977.1         0.0  pass
+    shift  SS      hold        -92.2     -92.2         0.0  pass
+    shift  FF      setup      3437.0    3436.6         0.4  pass
+    shift  FF      hold        -53.7     -52.1        -1.7  pass
+
+Every figure at SS agrees exactly. At FF the port budgets of the hand-off
+constraints still count from the register chosen at SS, while sign-off
+chooses the register nearest the FF mean, and the differences of up to
+2.2 ps come from that. Every loaded net of both levels had parasitics. The
+top has 32 drivers without a load (unused inputs, tie cells and the clock
+tree's dummy loads), which no SPEF covers.
+
+The tolerance of 5 ps allows about twice the largest difference measured.
+A model of the wrong corner, in the failing case below, moved the top's
+hold by 40 ps.
+
+4. Failing cases
+================
+
+``make test_handoff_check`` gave the top, at SS in ``func``, first the
+partition's FF model in place of its SS model, and then the partition's
+SPEF in place of the top's. Its output:
+
+::
+
+    FAIL  func SS: hold WNS -38.2 ps against sign-off's 2.0 ps, -40.1 ps is outside the tolerance
+    FAIL  func SS: the SPEF leaves 52652 drivers unannotated and 3904 partly annotated
+    test_handoff_check: wrong corner and other level's SPEF rejected as they must be
+
+With the partition's FF model the top's setup WNS moved by 2.6 ps only
+(35.2 ps against 32.5 ps), since the top's worst setup path moved to one
+inside the top, so the case is caught by hold alone. The SPEF case also
+failed on 158,742 warnings of nets and pins that the partition's SPEF names
+and the top's netlist lacks.
+
+5. Not covered
+==============
+
+``make handoff`` was not run from a clean checkout, so the chain from the
+stages to the collection was read but not exercised. The check compares WNS
+only, at SS and FF, with no figure for TNS or for TT. The top's own Liberty
+views and abstract were not read back by any check, and sign-off did not
+judge them. The top's abstract blocks the keep-out with the rest of the
+outline.

@@ -13,8 +13,9 @@ on a 32-bit valid/ready stream. The block has two levels: the partition
 ![Routed top level](runs/ecrx_top/routed.png)
 
 The interface specification is `doc/interface.rst`, the design plan with
-its budgets is `doc/plan.rst`, and the review findings with their fixes are
-in `doc/design_review.rst`.
+its budgets is `doc/plan.rst`, the review findings with their fixes are
+in `doc/design_review.rst`, and the integration notes for the chip team are
+in `doc/integration.rst`.
 
 ## Status
 
@@ -82,6 +83,7 @@ machine image.
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | top stages |
 | `make top-eco` | repair of hold, slew and port buffers on the routed top, one mode and corner a session (not yet in the chain to the final database) |
 | `make top-handoff` | top hand-off views, as for the partition |
+| `make handoff` | both levels' views, collected with a manifest into `build/handoff/`, and timed again against sign-off (`make handoff_check`, failing case `make test_handoff_check`) |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make clock_trunk top-clock-trunk` | clock trunk wire by layer, skew and insertion of each level |
 | `make slvt check_floorplan check_top_floorplan` | SLVT share, and the floorplan and scan targets of each level |
