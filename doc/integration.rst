@@ -37,8 +37,8 @@ T-SO      sign-off of ``ecrx_top`` on its routed database with the partition's
 P-CT      ``make clock_trunk`` on the partition's final database
 T-CT      ``make top-clock-trunk`` on the top's final database
 HC        ``make handoff_check`` on the hand-off files of both levels
-FT        ``make flat_timing`` on both levels' final netlists (flat timing
-          run record, section 3)
+FT        ``make flat_timing`` on both levels' final netlists (run record
+          *Flat timing, development runs*, section 3)
 ========  ======================================================================
 
 2. Hand-off files
@@ -326,7 +326,7 @@ reach the flops directly, so that scan controls them.
 The block has full scan on 29 chains, given in the table below. Chains do
 not mix clocks. Chain lengths are from the scan flush runs on the final
 netlists (``make scan_flush scan_flush_top``) and the top's placement with
-scan chains (top placement record).
+scan chains (run record *ecrx_top placement with scan chains*).
 
 ===========  ==============================  ==========  ===============
 Chains       Flops                           Clock       Pins
@@ -420,7 +420,7 @@ Power of both levels (section 7)     the banks' power is what the model and
 Drop of both levels (section 7)      it rests on that power
 Timing of paths at a bank            the typical view, derated by 1.144 late
                                      and 0.87 early, stands in for SS and FF
-The banks' minimum period            0.8075 ns at every corner (P-SO), from the
+Margin of the banks' minimum period  807.5 ps at every corner (P-SO), from the
                                      typical view
 ===================================  ============================================
 
@@ -474,5 +474,6 @@ Capture timing                             not timed as a mode of its own (secti
 Hand-off check                             compares WNS only, at SS and FF. The partition's
                                            FF model at SS moved the top's hold by 40 ps but
                                            its setup by 2.6 ps, inside the tolerance
-                                           (hand-off record)
+                                           (run record *Hand-off files and their
+                                           check*)
 =========================================  =====================================================

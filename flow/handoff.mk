@@ -57,7 +57,8 @@ handoff-collect: handoff-top
 # values that sign-off extracted, and the cells have the same models, so at SS
 # the two agree exactly. At FF the port budgets still count from the register
 # chosen at SS, while sign-off chooses again. That moved the FF figures by up
-# to 2.2 ps (hand-off run record), and 5 ps allows about twice that.
+# to 2.2 ps (run record Hand-off files and their check), and 5 ps allows
+# about twice that.
 HANDOFF_TOLERANCE = 5
 HANDOFF_CHECK     = $(PYTHON) scripts/handoff_check.py --tolerance $(HANDOFF_TOLERANCE) --jobs 4
 

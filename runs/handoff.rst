@@ -18,9 +18,10 @@ lists of ``make tech`` name the build folder of that pass, and the run read
 the same Liberty copies from this build folder instead, by setting
 ``TECH_LIB_SS``, ``TECH_LIB_TT`` and ``TECH_LIB_FF`` on the command line.
 
-Collecting both levels took about 8 minutes, most of it in the two top
-sessions that write the mode constraints. The check took about 3 minutes,
-four ``sta`` sessions at a time.
+``make handoff-collect`` took 5 minutes 9 seconds, about 2 of them in the
+two top sessions that write the mode constraints and 2 in the check, which
+runs four ``sta`` sessions at a time. ``make test_handoff_check`` took
+1 minute 25 seconds.
 
 2. Collection
 =============
