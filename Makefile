@@ -107,6 +107,7 @@ port-floorplan-steps:
 place: floorplan
 	@$(STAGE) place --stamp $(PORT_BUILD)/place.stamp \
 	  --inputs $(PORT_BUILD)/floorplan.stamp $(PORT_SETTINGS) flow/ecrx_port/scan_stitch.tcl flow/ecrx_port/post_place.tcl \
+	           flow/ecrx_port/buffer_tree.tcl flow/ecrx_port/scan_enable.tcl \
 	  --outputs $(PORT_RESULTS)/3_place.odb --text '$(PORT_TOOLS) $(PORT_ORFS)' \
 	  -- $(MAKE) --no-print-directory port-place-steps
 
@@ -122,7 +123,8 @@ PORT_BACKEND = flow/ecrx_port/backend.mk flow/ecrx_port/flow.sdc constraints/ecr
 cts: place
 	@$(STAGE) cts --stamp $(PORT_BUILD)/cts.stamp \
 	  --inputs $(PORT_BUILD)/place.stamp $(PORT_SETTINGS) $(PORT_BACKEND) \
-	           flow/ecrx_port/clock_tree.tcl flow/ecrx_port/cts_post.tcl \
+	           flow/ecrx_port/clock_tree.tcl flow/ecrx_port/cts_post.tcl flow/ecrx_port/buffer_tree.tcl \
+	           flow/ecrx_port/scan_order.tcl \
 	  --outputs $(PORT_RESULTS)/4_cts.odb --text '$(PORT_TOOLS) $(PORT_ORFS)' \
 	  -- $(MAKE) --no-print-directory port-cts-steps
 
@@ -179,7 +181,7 @@ port-finish-steps:
 port-report:
 	$(foreach corner,SS FF,CORNER=$(corner) CORNER_LIBS="$(TECH_LIB_$(corner))" \
 	  STAGE_ODB=$(REPORT_ODB) PARASITICS="$(REPORT_PARASITICS)" MODE_SDC=constraints/ecrx_port_func.sdc \
-	  PLATFORM_DIR=$(KIT) $(OPENROAD) -no_splash -threads 4 -exit flow/ecrx_port/report_stage.tcl \
+	  PLATFORM_DIR=$(KIT) $(OPENROAD) -no_splash -threads 3 -exit flow/ecrx_port/report_stage.tcl \
 	  > $(PORT_BUILD)/$(REPORT)_$(corner).txt 2>&1 &&) true
 	@grep -hE "^(SS|FF) " $(PORT_BUILD)/$(REPORT)_SS.txt $(PORT_BUILD)/$(REPORT)_FF.txt
 
@@ -205,7 +207,7 @@ port-views-steps:
 	$(foreach corner,SS TT FF,CORNER=$(corner) CORNER_LIBS="$(TECH_LIB_$(corner))" \
 	  FINAL_ODB=$(PORT_RESULTS)/6_final.odb FINAL_SPEF=$(PORT_RESULTS)/6_final.spef \
 	  VIEW_SDC=constraints/ecrx_port_views.sdc VIEW_CELL=ecrx_port VIEW_LIB=$(PORT_VIEWS)/ecrx_port_$(corner).lib \
-	  $(OPENROAD) -no_splash -threads 4 -exit flow/ecrx_port/views.tcl > $(PORT_VIEWS)/$(corner).log 2>&1 &&) true
+	  $(OPENROAD) -no_splash -threads 3 -exit flow/ecrx_port/views.tcl > $(PORT_VIEWS)/$(corner).log 2>&1 &&) true
 	CORNER_LIBS="$(TECH_LIB_SS)" FINAL_ODB=$(PORT_RESULTS)/6_final.odb FINAL_SPEF=$(PORT_RESULTS)/6_final.spef \
 	  MODE_SDC=constraints/ecrx_port_func.sdc VIEW_CELL=ecrx_port VIEW_DIR=$(PORT_VIEWS) $(OPENROAD) -no_splash -exit flow/ecrx_port/abstract.tcl > $(PORT_VIEWS)/abstract.log 2>&1
 	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/ecrx_port.gds
@@ -279,7 +281,7 @@ port-place-report:
 	SLOW_LIB_FILES="$(TECH_LIB_SS)" FAST_LIB_FILES="$(TECH_LIB_FF)" PLATFORM_DIR=$(KIT) \
 	PLACED_ODB=$(PORT_RESULTS)/3_place.odb MODE_SDC=constraints/ecrx_port_func.sdc \
 	CONGESTION_REPORT=$(PORT_BUILD)/place_congestion.rpt \
-	  $(OPENROAD) -no_splash -threads 4 -exit flow/ecrx_port/report_place.tcl \
+	  $(OPENROAD) -no_splash -threads 3 -exit flow/ecrx_port/report_place.tcl \
 	  > $(PORT_BUILD)/place_report.txt 2>&1
 	echo "read_db $(PORT_RESULTS)/3_place.odb; write_def $(PORT_BUILD)/3_place.def" \
 	  | $(OPENROAD) -no_splash -exit > /dev/null

@@ -17,7 +17,7 @@ export DESIGN_NAME     = ecrx_port
 export DESIGN_NICKNAME = ecrx_port
 export VERILOG_FILES   = $(PORT_RTL)
 export SDC_FILE        = $(PORT_DIR)/flow.sdc
-export NUM_CORES       = 8
+export NUM_CORES       = 3
 
 # ==============================================================================
 # Libraries
@@ -65,6 +65,7 @@ export MAX_ROUTING_LAYER  = M6
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PORT_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(PORT_DIR)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/post_place.tcl
 
 # ==============================================================================

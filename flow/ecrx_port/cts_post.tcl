@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# cts_post.tcl    Banks onto the clock tree, then timing repair
+# cts_post.tcl    Banks onto the clock tree, chains by leaf, then repair
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -10,6 +10,12 @@ set block [ord::get_db_block]
 
 # A bank's clock pin is as heavy as 40 flops
 clock_banks $block BUFx12_ASAP7_75t_L
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # ==============================================================================
 # Constraints on the built tree
@@ -26,6 +32,9 @@ estimate_parasitics -placement
 # Repair
 # ==============================================================================
 
+# The gate copies stretch their enable nets across the gated flops, and the
+# reordered chains join some flops far apart, so slew is repaired first.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

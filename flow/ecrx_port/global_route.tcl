@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # The router applies the clock range to clock nets that reach no register
-# clock pin, which are the trunk from the clk port to the leaf buffers.
+# clock pin, which are the trunk from the clk port to the leaf buffers and
+# the clock gates.
 set_routing_layers -clock M5-M6
 
 # Repair at this stage reads the margin when it runs
