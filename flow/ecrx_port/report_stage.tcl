@@ -74,3 +74,27 @@ foreach inst [$block getInsts] {
 }
 puts [format "%s cells %d" $corner $cells]
 puts [format "%s cell_area_um2 %.1f" $corner $area]
+
+# ==============================================================================
+# Scan enable tree
+# ==============================================================================
+
+# Latest arrival at a scan enable pin after the port buffer's input, with the
+# mode's constant taken off. It comes last, since it leaves the mode changed.
+# The timer brings the port buffer's arrival up to date only after the pins
+# below it are read, so that one is read last.
+unset_case_analysis [get_ports scan_en]
+set port_pins [get_pins -of_objects [get_nets scan_en]]
+if {[llength $port_pins] != 1} {
+  error "report_stage: the scan_en port's net reaches [llength $port_pins] pins, not one buffer"
+}
+proc latest_arrival {pin} {
+  set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  if {abs($arrival) > 1e6} {
+    error "report_stage: [get_full_name $pin] has no arrival from scan_en"
+  }
+  return $arrival
+}
+set latest [tcl::mathfunc::max {*}[lmap pin [get_pins -hierarchical */SE] {latest_arrival $pin}]]
+set start [latest_arrival [lindex $port_pins 0]]
+puts [format "%s scan_en_tree_ps %.1f" $corner [expr {$latest - $start}]]
