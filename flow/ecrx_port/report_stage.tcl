@@ -81,9 +81,10 @@ puts [format "%s cell_area_um2 %.1f" $corner $area]
 
 # Latest arrival at a scan enable pin after the port buffer's input, with the
 # mode's constant taken off. It comes last, since it leaves the mode changed.
-# The timer brings the port buffer's arrival up to date only after the pins
-# below it are read, so that one is read last.
+# Arrivals read straight after the change can be stale, so a full slack
+# search runs first.
 unset_case_analysis [get_ports scan_en]
+sta::worst_slack_cmd max
 set port_pins [get_pins -of_objects [get_nets scan_en]]
 if {[llength $port_pins] != 1} {
   error "report_stage: the scan_en port's net reaches [llength $port_pins] pins, not one buffer"
@@ -95,6 +96,6 @@ proc latest_arrival {pin} {
   }
   return $arrival
 }
-set latest [tcl::mathfunc::max {*}[lmap pin [get_pins -hierarchical */SE] {latest_arrival $pin}]]
 set start [latest_arrival [lindex $port_pins 0]]
+set latest [tcl::mathfunc::max {*}[lmap pin [get_pins -hierarchical */SE] {latest_arrival $pin}]]
 puts [format "%s scan_en_tree_ps %.1f" $corner [expr {$latest - $start}]]
