@@ -17,7 +17,7 @@ export DESIGN_NAME     = ecrx_port
 export DESIGN_NICKNAME = ecrx_port
 export VERILOG_FILES   = $(PORT_RTL)
 export SDC_FILE        = $(PORT_DIR)/flow.sdc
-export NUM_CORES       = 3
+export NUM_CORES       = 8
 
 # ==============================================================================
 # Libraries
