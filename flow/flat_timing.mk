@@ -23,7 +23,7 @@ flat_timing_placed:
 	  --no-parasitics --ideal-clocks $(FLAT_MODES) $(FLAT_CORNERS) --out $(FLAT_BUILD)/placed
 
 # The report must reject a missing SPEF, a partition netlist without cells,
-# and a clock that leaves no room for the crossings
+# a clock that leaves no room for the crossings, and an output without delay
 .PHONY: test_flat_timing
 test_flat_timing:
 	@mkdir -p $(FLAT_BUILD)
@@ -46,4 +46,11 @@ test_flat_timing:
 	fi
 	@grep "func SS: setup slack -" $(FLAT_BUILD)/test_tight.txt \
 	  || { echo "test_flat_timing: tight_clock.sdc failed for another reason"; exit 1; }
-	@echo "test_flat_timing: missing SPEF, empty partition and tight clock rejected as they must be"
+	@if $(FLAT_TIMING) $(FLAT_FINAL) --mode func tests/cases/flat_timing/open_output.sdc --corner SS "$(TECH_LIB_SS)" \
+	    --out $(FLAT_BUILD)/test_open > $(FLAT_BUILD)/test_open.txt 2>&1; then \
+	  echo "test_flat_timing: open_output.sdc passed"; exit 1; \
+	fi
+	@grep "func SS: 1 unconstrained endpoints" $(FLAT_BUILD)/test_open.txt \
+	  && grep "^  unconstrained isp0_valid$$" $(FLAT_BUILD)/test_open/flat_func_SS.log \
+	  || { echo "test_flat_timing: open_output.sdc failed for another reason"; exit 1; }
+	@echo "test_flat_timing: missing SPEF, empty partition, tight clock and open output rejected as they must be"

@@ -24,3 +24,4 @@ top-finish1,ecrx_top,finish,32.5,0.0,-14.0,,,7344.7,"SS setup 32.5 ps, SS hold 2
 top-eco1,ecrx_top,eco,,,,,,,"four passes added 31, 1, 365 and 68 cells; the detailed route began to route every net again (461216 markers at 30% of the first pass) and was stopped"
 top-signoff1,ecrx_top,signoff,32.5,,-92.2,,0,7344.7,"SIGNOFF FAIL with 22 checks passed on top-finish1: hold -14.0 ps func FF and -92.2 ps shift SS, 10 slew pins, IR 1.54%, gate-level runs and RTL comparison; DRC 0 judged markers on 291 of 1452 windows; 179.3 mW"
 flat-final1,ecrx_top,flat,-8.9,-8.9,-19.7,,,,"flat timing on both levels' final netlists: func SS setup -8.9 ps at one clock-gate enable, func FF hold -19.7 ps over 126 endpoints into the partitions, shift SS scan enable -1063 ps over 8473 pins"
+flat-final2,ecrx_top,flat,-8.9,-8.9,-19.7,,,,"flat-final1 again with endpoints under a false path or case analysis counted apart: 0 unconstrained and 29 excepted in func, the chains' first SI pins; slack unchanged"

@@ -87,8 +87,10 @@ PATTERNS = {
     "slack":         re.compile(rf"^flat (setup|hold) wns {SLACK} tns {SLACK} violators (\d+)$"),
     "violation":     re.compile(rf"^flat violation (setup|hold) {SLACK} (\S+) (\S+)$"),
     "crossing":      re.compile(rf"^flat (crossing|return) (u_port\d) (setup|hold) (?:none|{SLACK} (\S+) (\S+))$"),
+    "lifted":        re.compile(r"^flat exceptions lifted (\d+)$"),
     "unclocked":     re.compile(r"^flat unclocked (\d+)$"),
     "unconstrained": re.compile(r"^flat unconstrained (\d+)$"),
+    "excepted":      re.compile(r"^flat excepted (\d+)$"),
     "end":           re.compile(r"^flat end$"),
 }
 CONSTRAINT_WARNING = re.compile(r"^Warning \d+: (\S+\.sdc) line (\d+), (.*)$")
@@ -126,7 +128,7 @@ def judge(mode, corner, log, status):
         elif key == "crossing":
             section, part, side, slack, start, end = match.groups()
             figures["crossing"][(section, part, side)] = None if slack is None else (float(slack), start, end)
-        elif key in ("unclocked", "unconstrained"):
+        elif key in ("lifted", "unclocked", "unconstrained", "excepted"):
             figures[key] = int(match.group(1))
         elif key == "annotation" and match.group(1) is not None:
             unannotated, partial = int(match.group(1)), int(match.group(2))
@@ -172,7 +174,7 @@ def worst(figures, section, side):
 
 def table(results):
     header = (f"{'Run':<11}{'Setup WNS':>10}{'Setup TNS':>11}{'Hold WNS':>10}{'Crossing S':>12}{'Crossing H':>12}"
-              f"{'Return S':>10}{'Return H':>10}{'Unclocked':>11}{'Unconstr.':>11}")
+              f"{'Return S':>10}{'Return H':>10}{'Unclocked':>11}{'Unconstr.':>11}{'Excepted':>10}")
     lines = [header, "-" * len(header)]
     for (mode, corner), (figures, _) in results.items():
         setup = figures["slack"].get("setup", (float("nan"), float("nan"), 0))
@@ -180,7 +182,8 @@ def table(results):
         lines.append(f"{mode + ' ' + corner:<11}{setup[0]:>10.1f}{setup[1]:>11.1f}{hold[0]:>10.1f}"
                      f"{worst(figures, 'crossing', 'setup'):>12}{worst(figures, 'crossing', 'hold'):>12}"
                      f"{worst(figures, 'return', 'setup'):>10}{worst(figures, 'return', 'hold'):>10}"
-                     f"{figures.get('unclocked', '-'):>11}{figures.get('unconstrained', '-'):>11}")
+                     f"{figures.get('unclocked', '-'):>11}{figures.get('unconstrained', '-'):>11}"
+                     f"{figures.get('excepted', '-'):>10}")
     return lines
 
 
@@ -259,7 +262,10 @@ def main():
         lines.append("Clocks             propagated")
     lines += ["", "Slack in ps. Crossing paths leave a partition by an output other than isp_* and",
               "scan_* and end at a register of the top. Return paths enter a partition by",
-              "fix_* and end at one of its registers.", ""]
+              "fix_* and end at one of its registers. An unconstrained endpoint stays untimed",
+              "with every false path and case analysis of its mode lifted, and fails. An",
+              "excepted one is untimed only under such an exception, and is listed in the",
+              "session's log.", ""]
     lines += table(results)
     if problems:
         lines += ["", f"Problems ({len(problems)})", ""] + [f"FAIL  {problem}" for problem in problems[:200]]

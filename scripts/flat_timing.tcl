@@ -145,6 +145,17 @@ if {$::env(FLAT_PARASITICS) eq "spef"} {
 # Constraints
 # ==============================================================================
 
+# False paths and case analysis as the mode writes them, to be lifted again
+# for the count of unconstrained endpoints
+set written_exceptions {}
+foreach command {set_false_path set_case_analysis} {
+  trace add execution $command leave {apply {{call code result operation} {
+    if {$code == 0} {
+      lappend ::written_exceptions $call
+    }
+  }}}
+}
+
 # The mode's constraints measure the port budgets against the propagated tree
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
@@ -214,21 +225,58 @@ report_checks -path_delay min -through [get_pins u_port*/fix_*] -to $end_pins -d
 # ==============================================================================
 
 set no_clock      0
-set unconstrained 0
+set unconstrained {}
 foreach check [sta::check_timing_cmd 0 0 0 1 1 0 0] {
   set message [lindex $check 0]
-  set count   [llength [lrange $check 1 end]]
   if {[string match "*unconstrained*" $message]} {
-    set unconstrained $count
+    set unconstrained [lrange $check 1 end]
   } elseif {[string match "*no clock*" $message]} {
-    set no_clock $count
+    set no_clock [llength [lrange $check 1 end]]
+    foreach object [lrange $check 1 100] {
+      puts "  unclocked $object"
+    }
   } else {
     error "flat_timing: unexpected check_timing result '$message'"
   }
-  foreach object [lrange $check 1 100] {
-    puts "  $object"
+}
+
+# An endpoint that only a written false path or case analysis leaves untimed
+# is counted apart. Every such exception is lifted, which retimes the whole
+# design, and the endpoints still unconstrained then are the failures.
+foreach call $written_exceptions {
+  set arguments [lrange $call 1 end]
+  if {[lindex $call 0] eq "set_false_path"} {
+    unset_path_exceptions {*}$arguments
+  } else {
+    unset_case_analysis [lindex $arguments end]
   }
 }
+set remaining {}
+foreach check [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  if {![string match "*unconstrained*" [lindex $check 0]]} {
+    error "flat_timing: unexpected check_timing result '[lindex $check 0]'"
+  }
+  foreach object [lrange $check 1 end] {
+    dict set remaining $object 1
+  }
+}
+set failing  {}
+set excepted {}
+foreach object $unconstrained {
+  if {[dict exists $remaining $object]} {
+    lappend failing $object
+  } else {
+    lappend excepted $object
+  }
+}
+foreach object [lrange $failing 0 99] {
+  puts "  unconstrained $object"
+}
+foreach object [lrange $excepted 0 99] {
+  puts "  excepted $object"
+}
+puts "flat exceptions lifted [llength $written_exceptions]"
 puts "flat unclocked $no_clock"
-puts "flat unconstrained $unconstrained"
+puts "flat unconstrained [llength $failing]"
+puts "flat excepted [llength $excepted]"
 puts "flat end"

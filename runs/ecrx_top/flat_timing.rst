@@ -71,11 +71,31 @@ The setup miss in ``func`` is ``isp5_ready`` into ``u_port5``'s skid clock
 gate (-8.9 ps, one endpoint). In ``shift`` at SS 8,473 scan-enable pins in the
 partitions miss by up to 1,063 ps: the top's port budget leaves 4 ns of
 the 10 ns period, and the top's and the partitions' scan-enable trees take
-more. Each level meets its own budget alone. The 29 unconstrained endpoints
-are the scan outputs, false paths in ``func``; the script counts them as a
-failure.
+more. Each level meets its own budget alone. The script counted 29
+unconstrained endpoints in ``func`` as a failure (section 4).
 
-4. Left open
+4. Excepted endpoints
+=====================
+
+The 29 endpoints are the SI pins of the first flop of each chain. Only a scan
+input reaches them, and ``func`` makes every scan input a false path. The
+script now lifts each false path and case analysis that the mode's
+constraints write, times the design again, and fails only on the endpoints
+that are still unconstrained then. The others are counted as excepted and
+listed in the session's log. ``make flat_timing`` on the same final netlists
+gave::
+
+    Run         Setup WNS  Setup TNS  Hold WNS  Crossing S  Crossing H  Return S  Return H  Unclocked  Unconstr.  Excepted
+    func SS          -8.9       -8.9       2.0       115.1        78.3     201.4      21.3          0          0        29
+    func FF         197.2        0.0     -19.7       488.4        13.6     522.5     -19.7          0          0        29
+    shift SS      -1063.1 -3362150.5     -46.2      9150.6        78.3    9236.9      21.3          0          0         0
+    shift FF       1034.1        0.0     -23.7      9523.9        13.6    9558.0     -19.7          0          0         0
+
+The slack figures are those of section 3. The problem list fell from 149 to
+147 lines, the two on the 29 endpoints, and the verdict stays FAIL on the
+misses above.
+
+5. Left open
 ============
 
 Every miss above stands in ``signoff/pending``. The hold misses wait for the
