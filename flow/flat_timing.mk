@@ -23,7 +23,7 @@ flat_timing_placed:
 	  --no-parasitics --ideal-clocks $(FLAT_MODES) $(FLAT_CORNERS) --out $(FLAT_BUILD)/placed
 
 # The report must reject a missing SPEF, a partition netlist without cells,
-# a clock that leaves no room for the crossings, and an output without delay
+# a clock that leaves no room for the crossings, and an output cut from its driver
 .PHONY: test_flat_timing
 test_flat_timing:
 	@mkdir -p $(FLAT_BUILD)
