@@ -93,7 +93,10 @@ gave::
 
 The slack figures are those of section 3. The problem list fell from 149 to
 147 lines, the two on the 29 endpoints, and the verdict stays FAIL on the
-misses above.
+misses above. ``make test_flat_timing`` now also cuts the arcs of the cell
+that drives ``isp0_valid``, which leaves that output without a clocked
+arrival and without an exception. The script fails it as the one
+unconstrained endpoint of ``func SS`` and keeps the 29 as excepted.
 
 5. Left open
 ============
