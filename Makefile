@@ -353,8 +353,10 @@ include flow/directed.mk
 
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci ci-model ci-units ci-bench ci-port ci-top
-ci: ci-model ci-units ci-bench ci-port ci-top
+# The parts run side by side under make -j, the longest first. Each early
+# sign-off run takes 4 jobs, since it runs beside the other parts.
+.PHONY: ci ci-model ci-units ci-bench ci-port ci-top ci-top-early
+ci: ci-top ci-bench ci-units ci-port ci-model
 	@echo "ci: every step passed"
 
 # Reference model and its generated vectors
@@ -376,10 +378,17 @@ ci-bench:
 
 # Partition through placement, its constraints and taps, and its floorplan targets
 ci-port: place check_floorplan test_check_floorplan
-	signoff run signoff/ecrx_port.toml --early $(PORT_RESULTS)/3_place.odb -j 8 --out $(CI_OUT)/early_port
+	signoff run signoff/ecrx_port.toml --early $(PORT_RESULTS)/3_place.odb -j 4 --out $(CI_OUT)/early_port
 
-# Top level on its synthesized netlist, and its placement against the floorplan
-# and scan targets
-ci-top: top-synth
-	signoff run signoff/ecrx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 8 --out $(CI_OUT)/early_top
-	$(MAKE) --no-print-directory check_top_floorplan test_check_top_floorplan
+# Top level on stand-in partition views, through global placement, against the
+# floorplan and scan targets. Whether every decoder cell stands inside its
+# region needs the legal placement, so only check_top_floorplan in make signoff
+# judges it. The stand-in keeps the planned outline here, because the
+# partition's floorplan beside it writes the current outline partway through,
+# which would resize the stand-in and synthesize the top a second time.
+ci-top: TOP_PORT_AREA =
+ci-top: ci-top-early check_top_global_place test_check_top_floorplan
+
+# Top level on its synthesized netlist
+ci-top-early: top-synth
+	signoff run signoff/ecrx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 --out $(CI_OUT)/early_top

@@ -220,7 +220,7 @@ def check_keepout(block, partitions, dbu):
 # Decoder and utilization
 # ==============================================================================
 
-def check_decoder(block, partitions, keepout, dbu):
+def check_decoder(block, partitions, keepout, dbu, legal):
     die = block.getDieArea()
     members = [inst for inst in block.getInsts() if inst.getName().startswith(DECODER)]
     regions = [region for region in block.getRegions()
@@ -248,11 +248,16 @@ def check_decoder(block, partitions, keepout, dbu):
               if inst.isPlaced() and not contains(box, inst.getBBox())]
     message = (f"{len(members) - len(outside)} decoder cells in group and region {region.getName()}, "
                f"{len(outside) - len(loose)} buffers outside")
-    if loose or strays:
-        fail(f"{message}, {len(loose)} other cells outside the group, such as {(loose + [''])[0]}, "
-             f"{len(strays)} members placed outside the region")
+    if loose or (strays and legal):
+        placed_outside = f", {len(strays)} members placed outside the region" if legal else ""
+        fail(f"{message}, {len(loose)} other cells outside the group, such as {(loose + [''])[0]}{placed_outside}")
     else:
         passed(message)
+
+    # Global placement leaves cells across the region's edge, which only legalisation settles
+    if not legal:
+        print(f"skip  decoder members inside the region ({len(strays)} cross its edge before legalisation), "
+              f"judged on the legal placement by make check_top_floorplan in make signoff")
 
     placed = [inst for inst in members if inst.isPlaced()]
     if placed:
@@ -262,7 +267,7 @@ def check_decoder(block, partitions, keepout, dbu):
         print(f"info  decoder cells centred at x = {um(mean, dbu):.3f} um, 5W/12 = {um(target, dbu):.3f} um")
 
 
-def check_placed(block, partitions, keepout, dbu):
+def check_placed(block, partitions, keepout, dbu, legal):
     cells = [inst for inst in block.getInsts() if not inst.isBlock()]
     loose = [inst.getName() for inst in cells if not inst.isPlaced()]
     message = f"{len(cells)} standard cells placed"
@@ -273,7 +278,8 @@ def check_placed(block, partitions, keepout, dbu):
     free = area(core, dbu) - sum(area(inst.getBBox(), dbu) for inst in partitions)
     free -= area(odb.Rect(keepout.xMin(), keepout.yMin(), core.xMax(), core.yMax()), dbu)
     used = sum(area(inst.getBBox(), dbu) for inst in cells if not inst.getMaster().getName().startswith("TAPCELL"))
-    print(f"info  utilization {used / free:.1%} of {free:.0f} um2 outside the partitions and keep-out, "
+    stage = "" if legal else ", before repair"
+    print(f"info  utilization {used / free:.1%} of {free:.0f} um2 outside the partitions and keep-out{stage}, "
           f"no target at the top")
 
 
@@ -505,7 +511,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True)
     parser.add_argument("--settings", required=True, nargs="+")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is from global placement, before repair and legalisation")
     args = parser.parse_args()
+    legal = not args.global_placement
 
     block = load(args.placed)
     dbu = block.getDbUnitsPerMicron()
@@ -516,8 +525,8 @@ def main():
     check_channels(partitions, dbu)
     check_strip(block, partitions, dbu)
     keepout = check_keepout(block, partitions, dbu)
-    check_decoder(block, partitions, keepout, dbu)
-    check_placed(block, partitions, keepout, dbu)
+    check_decoder(block, partitions, keepout, dbu, legal)
+    check_placed(block, partitions, keepout, dbu, legal)
     check_pins(block, partitions, keepout, dbu)
     flops = check_scan_enable(block, partitions)
     check_top_chains(block, flops)
@@ -527,7 +536,10 @@ def main():
     if failures:
         print(f"check_top_floorplan: {len(failures)} failed")
         sys.exit(1)
-    print("check_top_floorplan: all targets met")
+    if legal:
+        print("check_top_floorplan: all targets met")
+    else:
+        print("check_top_floorplan: all targets met that global placement can show")
 
 
 if __name__ == "__main__":

@@ -6,16 +6,23 @@ TOP_CHECK_BUILD = $(BUILD)/topcheck
 TOP_CHECK       = $(OPENROAD) -python -no_splash -exit scripts/check_top_floorplan.py \
                   --settings flow/ecrx_top/config.mk flow/ecrx_top/backend.mk
 
-.PHONY: check_top_floorplan test_check_top_floorplan
+.PHONY: check_top_floorplan check_top_global_place test_check_top_floorplan
 check_top_floorplan: top-place
 	$(TOP_CHECK) --placed $(TOP_RESULTS)/3_place.odb
 
+# Every target but one on the global placement, for CI. Cells of the decoder
+# still cross its region's edge there, so whether all stand inside it is
+# judged only by check_top_floorplan on the legal placement, in make signoff.
+check_top_global_place: top-global-place
+	$(TOP_CHECK) --placed $(TOP_RESULTS)/3_3_place_gp.odb --global-placement
+
 # The check must reject a 15 um channel and two crossed scan inputs
-test_check_top_floorplan: top-place
+test_check_top_floorplan: top-global-place
 	mkdir -p $(TOP_CHECK_BUILD)
 	$(OPENROAD) -python -no_splash -exit tests/cases/check_top_floorplan/break_placed.py \
-	  --placed $(TOP_RESULTS)/3_place.odb --out $(TOP_CHECK_BUILD)/broken_place.odb
-	@if $(TOP_CHECK) --placed $(TOP_CHECK_BUILD)/broken_place.odb > $(TOP_CHECK_BUILD)/broken_place.log 2>&1; then \
+	  --placed $(TOP_RESULTS)/3_3_place_gp.odb --out $(TOP_CHECK_BUILD)/broken_place.odb
+	@if $(TOP_CHECK) --placed $(TOP_CHECK_BUILD)/broken_place.odb --global-placement \
+	    > $(TOP_CHECK_BUILD)/broken_place.log 2>&1; then \
 	  cat $(TOP_CHECK_BUILD)/broken_place.log; echo "test_check_top_floorplan: the broken database passed the check"; exit 1; \
 	fi
 	@cat $(TOP_CHECK_BUILD)/broken_place.log

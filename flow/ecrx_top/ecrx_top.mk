@@ -93,6 +93,21 @@ top-floorplan-steps:
 	  --out $(TOP_RESULTS)/2_2_floorplan_macro.odb
 	$(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
+# Global placement with the keep-out back and the top's chains stitched, which
+# is as far as CI takes the top. No cleaning step runs, so a full build keeps
+# its later stages, and top-place places the top again from the floorplan.
+.PHONY: top-global-place top-global-place-steps
+top-global-place: top-floorplan
+	@$(STAGE) top-global-place --stamp $(TOP_BUILD)/global_place.stamp \
+	  --inputs $(TOP_BUILD)/floorplan.stamp $(TOP_SETTINGS) \
+	           flow/ecrx_top/keepout_lift.tcl flow/ecrx_top/keepout_restore.tcl flow/ecrx_top/legalise_prep.tcl \
+	           flow/ecrx_top/post_global_place.tcl flow/ecrx_top/scan_stitch.tcl \
+	  --outputs $(TOP_RESULTS)/3_3_place_gp.odb --text '$(TOP_TOOLS) $(TOP_ORFS)' \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-global-place-steps
+
+top-global-place-steps:
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
 # Placement, its timing at the slow corner and the picture
 .PHONY: top-place top-place-steps
 top-place: top-floorplan

@@ -75,7 +75,7 @@ machine image.
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` |
-| `make ci` | model and unit tests, the four-state reset simulation and the failing cases of the scan flush and the reset simulation, the lock, design, bench, mutant and coverage checks of `ecrx_top`, the partition through placement with `signoff --early` and its floorplan check, and the top through placement on stand-in partition views with `signoff --early` on its synthesized netlist and its floorplan and scan check |
+| `make ci` | model and unit tests, the four-state reset simulation and the failing cases of the scan flush and the reset simulation, the lock, design, bench, mutant and coverage checks of `ecrx_top`, the partition through placement with `signoff --early` and its floorplan check, and the top through global placement on stand-in partition views with `signoff --early` on its synthesized netlist and its floorplan and scan check, all but the decoder region's containment, which `make check_top_floorplan` judges on the legal placement |
 | `make tech` | derate and limit file and Liberty copies in `build/tech/` |
 | `make synth floorplan place cts grt route finish` | partition stages, each redone when its inputs' content changes |
 | `make views` | partition hand-off views: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF, SDC |
