@@ -85,6 +85,7 @@ machine image.
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make clock_trunk top-clock-trunk` | clock trunk wire by layer, skew and insertion of each level |
 | `make slvt check_floorplan check_top_floorplan` | SLVT share, and the floorplan and scan targets of each level |
+| `make check_top_global_place` | the top's floorplan and scan targets on its global placement, as CI runs them |
 | `make scan_flush scan_flush_top reset_sim flat_timing` | scan shift through every chain, four-state reset simulation, flat timing of the top with its partitions |
 | `make directed` | the directed tests of the review findings C1 to C5: top bench runs, partition, decoder and integration benches, model tests |
 | `make test_<check>` | each of the project's own checks on its failing case |
