@@ -76,7 +76,7 @@ machine image.
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` |
-| `make ci` | model and unit tests, the four-state reset simulation and the failing cases of the scan flush and the reset simulation, the lock, design, bench, mutant and coverage checks of `ecrx_top`, the partition through placement with `signoff --early` and its floorplan check, and the top through placement on stand-in partition views with `signoff --early` on its synthesized netlist and its floorplan and scan check |
+| `make ci` | model and unit tests, the four-state reset simulation and the failing cases of the scan flush and the reset simulation, the lock, design, bench, mutant and coverage checks of `ecrx_top`, the partition through placement with `signoff --early` and its floorplan check, and the top through global placement on stand-in partition views with `signoff --early` on its synthesized netlist and its floorplan and scan check, all but the decoder region's containment, which `make check_top_floorplan` judges on the legal placement |
 | `make tech` | derate and limit file and Liberty copies in `build/tech/` |
 | `make synth floorplan place cts grt route finish` | partition stages, each redone when its inputs' content changes |
 | `make views` | partition hand-off views: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF, SDC |
@@ -87,6 +87,7 @@ machine image.
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make clock_trunk top-clock-trunk` | clock trunk wire by layer, skew and insertion of each level |
 | `make slvt check_floorplan check_top_floorplan` | SLVT share, and the floorplan and scan targets of each level |
+| `make check_top_global_place` | the top's floorplan and scan targets on its global placement, as CI runs them |
 | `make scan_flush scan_flush_top reset_sim flat_timing` | scan shift through every chain, four-state reset simulation, flat timing of the top with its partitions |
 | `make directed` | the directed tests of the review findings C1 to C5: top bench runs, partition, decoder and integration benches, model tests |
 | `make test_<check>` | each of the project's own checks on its failing case |
