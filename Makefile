@@ -326,7 +326,7 @@ SLVT_CHECK = $(OPENROAD) -python -no_splash -exit scripts/slvt_share.py
 .PHONY: slvt test_slvt
 slvt:
 	$(SLVT_CHECK) --odb $(PORT_RESULTS)/6_final.odb
-	$(SLVT_CHECK) --odb $(BUILD)/ecrx_top/results/asap7/ecrx_top/base/6_final.odb
+	$(SLVT_CHECK) --odb $(TOP_FINAL)/6_final.odb
 
 # The check must reject the routed partition against a 10% limit
 test_slvt:
@@ -363,12 +363,12 @@ ci-model:
 
 # Unit tests of the partition, the decoder, the top's control and its
 # integration, the four-state reset simulation, and the failing cases of the
-# scan flush, the reset simulation and the directed tests
+# scan flush, the reset simulation, the directed tests and the wire comparison
 ci-units:
 	bash tests/unit/port/run.sh
 	$(MAKE) --no-print-directory -C tests/unit/decoder all
 	$(MAKE) --no-print-directory -C tests/unit/top all integ
-	$(MAKE) --no-print-directory reset_sim test_reset_sim test_scan_flush test_directed
+	$(MAKE) --no-print-directory reset_sim test_reset_sim test_scan_flush test_directed test_wire_digest
 
 # Specification lock, design description, testbench, mutants and coverage
 ci-bench:

@@ -6,8 +6,8 @@ FLAT_BUILD   = $(BUILD)/flattiming
 FLAT_TIMING  = $(PYTHON) scripts/flat_timing.py
 FLAT_MODES   = --mode func constraints/ecrx_top_func.sdc --mode shift constraints/ecrx_top_shift.sdc
 FLAT_CORNERS = --corner SS "$(TECH_LIB_SS)" --corner FF "$(TECH_LIB_FF)"
-FLAT_FINAL   = --top $(TOP_RESULTS)/6_final.v --port $(PORT_RESULTS)/6_final.v \
-               --top-spef $(TOP_RESULTS)/6_final.spef --port-spef $(PORT_RESULTS)/6_final.spef
+FLAT_FINAL   = --top $(TOP_FINAL)/6_final.v --port $(PORT_RESULTS)/6_final.v \
+               --top-spef $(TOP_FINAL)/6_final.spef --port-spef $(PORT_RESULTS)/6_final.spef
 
 # Both modes at SS and FF, one sta session each, on the final netlists with
 # the partition's parasitics read once for every instance

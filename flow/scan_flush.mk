@@ -7,7 +7,7 @@ SCAN_FLUSH_BUILD = $(BUILD)/scanflush
 SCAN_FLUSH       = $(PYTHON) scripts/scan_flush.py --kit $(KIT)
 
 PORT_FINAL_NETLIST ?= $(PORT_RESULTS)/6_final.v
-TOP_FINAL_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TOP_FINAL_NETLIST  ?= $(TOP_FINAL)/6_final.v
 
 .PHONY: scan_flush scan_flush_top test_scan_flush port-scan-flush top-scan-flush
 
@@ -24,7 +24,7 @@ port-scan-flush:
 
 # All 29 chains of the top, through the six partitions. The top's final netlist
 # comes from its own flow, so this target fails until that netlist exists.
-scan_flush_top: top-finish
+scan_flush_top: top-eco
 	@$(MAKE) --no-print-directory top-scan-flush
 
 top-scan-flush:

@@ -8,10 +8,14 @@ design  = "designs/ecrx_top.json"
 # The top holds about 52,000 cells of its own and six partitions
 patience = 2
 
+# The routed top after its repair, the flow variant eco
+[vars]
+final = "build/ecrx_top/results/asap7/ecrx_top/eco"
+
 [files]
 synth = "build/ecrx_top/results/asap7/ecrx_top/base/1_2_yosys.v"
-odb   = "build/ecrx_top/results/asap7/ecrx_top/base/6_final.odb"
-gds   = "build/ecrx_top/results/asap7/ecrx_top/base/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # modes
 [[mode]]

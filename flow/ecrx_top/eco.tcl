@@ -2,33 +2,28 @@
 # eco.tcl    One repair pass on the routed top
 # ------------------------------------------------------------------------------
 
-# Each pass times one mode at one corner, as sign-off does. Existing cells
-# stay where they are, new and resized ones are legalised, and their nets lose
-# their wires. The last pass routes them all in one detailed route.
+# Each pass times one mode at one corner, as sign-off does. Existing cells stay
+# where they are, new cells are legalised, and only nets whose pins changed or
+# moved lose their wires. The last pass routes them in one detailed route.
 foreach lib $::env(ECO_CORNER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+source $::env(ECO_LAYER_RC)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# The extraction annotates the timer only through a SPEF
-define_process_corner -ext_model_index 0 X
-proc eco_parasitics { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_DIR)/$name.spef
-  read_spef $::env(ECO_DIR)/$name.spef
-}
-eco_parasitics eco_$::env(ECO_PASS)
+# Extraction rewrites every net's wire and moves the ends of some (8,440 of
+# 53,264 on the routed top), which the detailed router then reads as markers
+# on every net. This session never extracts: it reads a SPEF written by a
+# session of its own.
+read_spef $::env(ECO_SPEF)
 
 # The port budgets follow the tree's latencies, so the constraints come after
 # the parasitics
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(ECO_DONT_USE)
 
 proc eco_figures { label } {
   puts [format "eco %s %s: setup %.1f ps, hold %.1f ps, hold tns %.1f ps, slew misses %d" \
@@ -38,54 +33,54 @@ proc eco_figures { label } {
 eco_figures before
 
 # ==============================================================================
-# Cells and masters before the pass
+# Incremental global route, started before any change
 # ==============================================================================
 
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -start_incremental
+
+# Each net's pins, with their cell's master, place and orientation
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 remove_fillers
-set masters [dict create]
+
+# Existing cells are locked, so the repair neither moves nor resizes them
 set locked {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set cells_before [llength [$block getInsts]]
 
 # ==============================================================================
 # Repair
 # ==============================================================================
 
-global_route -start_incremental
-set strips {}
 foreach step $::env(ECO_STEPS) {
   switch $step {
     slew {
-      # The detailed router left a pin of a cell that abuts the keep-out 13 nm
-      # from its routing obstruction. Cells on the keep-out's edges move out of
-      # a strip of six sites along them.
-      set dbu  [$block getDbUnitsPerMicron]
-      set gap  [expr { round(0.324 * $dbu) }]
-      foreach blockage [$block getBlockages] {
-        if { [$blockage isSoft] } {
-          continue
-        }
-        set box [$blockage getBBox]
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        foreach inst [$block getInsts] {
-          set cell [$inst getBBox]
-          if { [$cell yMax] > $y0 && [$cell yMin] < $y1 && ([$cell xMax] == $x0 || [$cell xMin] == $x1) } {
-            $inst setPlacementStatus PLACED
-            puts "eco: [$inst getName] moves off the keep-out's edge"
-          }
-        }
-        lappend strips [odb::dbBlockage_create $block [expr { $x0 - $gap }] $y0 $x0 $y1]
-        lappend strips [odb::dbBlockage_create $block $x1 $y0 [expr { $x1 + $gap }] $y1]
-      }
-      repair_design -slew_margin 10 -verbose
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
     }
     ports {
       # The stitching joined an input port straight to its chain's first flop
@@ -118,59 +113,106 @@ foreach step $::env(ECO_STEPS) {
   }
 }
 
-# Resized cells may grow, so they are legalised with the new ones
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] } {
-    lappend changed $inst
-  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] \
-             || [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus PLACED
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach strip $strips {
-  odb::dbBlockage_destroy $strip
-}
+# ==============================================================================
+# Legalisation of the new cells
+# ==============================================================================
 
-# Every net at a new, resized or moved cell is routed again
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
-    }
-  }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
-dict for {name net} $nets {
+check_placement
+
+set new_cells [expr { [llength [$block getInsts]] - $cells_before }]
+
+# ==============================================================================
+# Wires of the changed nets
+# ==============================================================================
+
+set touched {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net] } {
+    continue
+  }
+  lappend touched $name
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco $::env(ECO_PASS): [llength $changed] cells new, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion
 
-foreach inst $locked {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
+set record [open $::env(ECO_TOUCHED) a]
+foreach name $touched {
+  puts $record $name
 }
+close $record
+puts "eco $::env(ECO_PASS): $new_cells new cells, [llength $touched] nets to route again"
 
 # ==============================================================================
 # Detailed route on the last pass
 # ==============================================================================
 
-if { $::env(ECO_ROUTE) } {
-  detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  eco_parasitics eco_$::env(ECO_PASS)_after
-  eco_figures after
+if { !$::env(ECO_ROUTE) } {
+  write_db $::env(ECO_OUT)
+  exit
 }
 
+# The router can stop with DRT-1231 on a pin of an untouched net that a new
+# cell has left without access. That net loses its wires too, and the route
+# runs again.
+set route_args [list -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1]
+for { set attempt 1 } { 1 } { incr attempt } {
+  set route_log $::env(ECO_DIR)/route_$attempt.log
+  if { ![catch { tee -file $route_log [list detailed_route {*}$route_args] } message] } {
+    break
+  }
+  set channel [open $route_log]
+  set stuck [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if { $attempt == 3 || [llength $stuck] == 0 } {
+    error "eco: detailed route failed: $message"
+  }
+  set record [open $::env(ECO_TOUCHED) a]
+  foreach {line pin} $stuck {
+    set iterm [$block findITerm $pin]
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    puts $record [$net getName]
+    puts "eco: $pin has no access point, [$net getName] is routed again"
+  }
+  close $record
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ==============================================================================
+# Final database, layout, netlist
+# ==============================================================================
+
 write_db $::env(ECO_OUT)
+
+# The layout is streamed from the DEF, which must hold no routing obstruction
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $::env(ECO_DEF)
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [string match CORE_* [$master getType]] && [$master getType] ne "CORE" } {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(ECO_VERILOG)

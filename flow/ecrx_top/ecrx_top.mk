@@ -166,45 +166,6 @@ top-route: top-grt
 top-route-steps:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair on the routed database, one mode and corner a session: slew, port
-# buffers, the keep-out's edge and hold at SS in func, hold in shift at SS and
-# FF, and hold at FF in func, then one detailed route of the new nets. The
-# stage is not yet in the chain to the final database: on its one trial the
-# incremental global route gave every net new guides, and the detailed route
-# began to route the whole top again.
-TOP_ECO             = $(TOP_BUILD)/eco
-TOP_ECO_HOLD_MARGIN = 5
-TOP_ECO_FILL        = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
-                        DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
-TOP_ECO_RUN         = ECO_DIR=$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-                      PLATFORM_DIR=$(KIT) RCX_RULES=$(KIT)/rcx_patterns.rules FILL_CELLS="$(TOP_ECO_FILL)"
-
-# pass name, corner, constraints, steps, input, detailed route
-TOP_ECO_PASSES = func_SS:SS:flow/ecrx_top/flow.sdc:slew+ports+hold:$(TOP_RESULTS)/5_route.odb:0 \
-                 shift_SS:SS:constraints/ecrx_top_shift.sdc:hold:$(TOP_ECO)/func_SS.odb:0 \
-                 shift_FF:FF:constraints/ecrx_top_shift.sdc:hold:$(TOP_ECO)/shift_SS.odb:0 \
-                 func_FF:FF:flow/ecrx_top/flow.sdc:hold:$(TOP_ECO)/shift_FF.odb:1
-eco_field = $(word $(2),$(subst :, ,$(1)))
-
-.PHONY: top-eco top-eco-steps
-top-eco: top-route
-	@$(STAGE) top-eco --stamp $(TOP_BUILD)/eco.stamp \
-	  --inputs $(TOP_BUILD)/route.stamp flow/ecrx_top/eco.tcl $(TOP_BACKEND) constraints/ecrx_top_shift.sdc \
-	           $(TOP_VIEWS)/ecrx_port_SS.lib $(TOP_VIEWS)/ecrx_port_FF.lib \
-	  --outputs $(TOP_ECO)/func_FF.odb --text '$(TOP_TOOLS) $(TOP_ECO_RUN) $(TOP_ECO_PASSES) $(TOP_ROUTE_CORES)' \
-	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-steps
-
-top-eco-steps:
-	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
-	$(foreach pass,$(TOP_ECO_PASSES),$(TOP_ECO_RUN) ECO_PASS=$(call eco_field,$(pass),1) \
-	  ECO_CORNER_LIBS="$(TECH_LIB_$(call eco_field,$(pass),2)) $(TOP_VIEWS)/ecrx_port_$(call eco_field,$(pass),2).lib" \
-	  ECO_SDC=$(call eco_field,$(pass),3) ECO_STEPS="$(subst +, ,$(call eco_field,$(pass),4))" \
-	  ECO_IN=$(call eco_field,$(pass),5) ECO_ROUTE=$(call eco_field,$(pass),6) \
-	  ECO_OUT=$(TOP_ECO)/$(call eco_field,$(pass),1).odb \
-	  $(OPENROAD) -no_splash -threads $(TOP_ROUTE_CORES) -exit flow/ecrx_top/eco.tcl \
-	  > $(TOP_ECO)/$(call eco_field,$(pass),1).log 2>&1 &&) true
-	@grep -h "^eco " $(TOP_ECO)/*.log
-
 # Final database, parasitics, netlist and GDS with the partitions' layout
 .PHONY: top-finish top-finish-steps
 top-finish: top-route
@@ -221,13 +182,115 @@ top-finish-steps:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report REPORT=final \
 	  REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_PARASITICS="spef $(TOP_RESULTS)/6_final.spef"
 
-# Timing of a stage in the functional mode, at SS and FF, one corner a session
+# Timing of a stage at SS and FF, one mode and corner a session, in the
+# functional mode unless REPORT_MODES names others. A mode is a sign-off mode
+# or one of the flow's own constraint files.
+REPORT_MODES ?= func
+report_label  = $(if $(filter-out func,$(1)),$(1)_)$(2)
+report_sdc    = $(or $(wildcard constraints/ecrx_top_$(1).sdc),flow/ecrx_top/$(1).sdc)
+
 top-report:
-	$(foreach corner,SS FF,CORNER=$(corner) CORNER_LIBS="$(TECH_LIB_$(corner)) $(TOP_VIEWS)/ecrx_port_$(corner).lib" \
-	  STAGE_ODB=$(REPORT_ODB) PARASITICS="$(REPORT_PARASITICS)" MODE_SDC=constraints/ecrx_top_func.sdc \
+	$(foreach mode,$(REPORT_MODES),$(foreach corner,SS FF,CORNER=$(call report_label,$(mode),$(corner)) \
+	  CORNER_LIBS="$(TECH_LIB_$(corner)) $(TOP_VIEWS)/ecrx_port_$(corner).lib" \
+	  STAGE_ODB=$(REPORT_ODB) PARASITICS="$(REPORT_PARASITICS)" MODE_SDC=$(call report_sdc,$(mode)) \
 	  PLATFORM_DIR=$(KIT) $(OPENROAD) -no_splash -threads 4 -exit flow/ecrx_port/report_stage.tcl \
-	  > $(TOP_BUILD)/$(REPORT)_$(corner).txt 2>&1 &&) true
-	@grep -hE "^(SS|FF) " $(TOP_BUILD)/$(REPORT)_SS.txt $(TOP_BUILD)/$(REPORT)_FF.txt
+	  > $(TOP_BUILD)/$(REPORT)_$(call report_label,$(mode),$(corner)).txt 2>&1 &&)) true
+	@grep -hE "^([a-z]+_)?(SS|FF) " $(foreach mode,$(REPORT_MODES),$(foreach corner,SS FF,\
+	  $(TOP_BUILD)/$(REPORT)_$(call report_label,$(mode),$(corner)).txt))
+
+# ==============================================================================
+# Repair on the routed top
+# ==============================================================================
+
+# Repair of the finished top, one mode and corner a session: slew, the
+# unbuffered scan input and hold at SS in func, hold in shift at SS and FF,
+# and hold at FF in func. Only the nets whose pins changed or moved lose their
+# wires, and the last pass routes them. The result is the flow variant eco,
+# whose 6_final files the hand-off, the checks and sign-off read.
+TOP_ECO             = $(TOP_BUILD)/eco
+TOP_FINAL           = $(TOP_BUILD)/results/asap7/ecrx_top/eco
+TOP_ECO_HOLD_MARGIN = 10
+TOP_ECO_SLEW_MARGIN = 20
+TOP_ECO_CORES       = 4
+TOP_ECO_FILL        = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+                        DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+TOP_ECO_LIBS_SS     = $(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib
+TOP_ECO_LIBS_FF     = $(TECH_LIB_FF) $(TOP_VIEWS)/ecrx_port_FF.lib
+TOP_ECO_RUN         = ECO_DIR=$(TOP_ECO) ECO_TOUCHED=$(TOP_ECO)/touched.txt \
+                      ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+                      ECO_DONT_USE="$(PORT_DONT_USE)" ECO_LAYER_RC=flow/ecrx_top/layer_rc.tcl \
+                      PLATFORM_DIR=$(KIT) RCX_RULES=$(KIT)/rcx_patterns.rules FILL_CELLS="$(TOP_ECO_FILL)" \
+                      ECO_DEF=$(TOP_FINAL)/6_final.def ECO_VERILOG=$(TOP_FINAL)/6_final.v
+
+# pass name, corner, constraints, steps, input, detailed route
+TOP_ECO_PASSES = func_SS:SS:flow/ecrx_top/flow.sdc:slew+ports+hold:$(TOP_RESULTS)/6_final.odb:0 \
+                 shift_SS:SS:flow/ecrx_top/flow_shift.sdc:hold:$(TOP_ECO)/func_SS.odb:0 \
+                 shift_FF:FF:flow/ecrx_top/flow_shift.sdc:hold:$(TOP_ECO)/shift_SS.odb:0 \
+                 func_FF:FF:flow/ecrx_top/flow.sdc:hold:$(TOP_ECO)/shift_FF.odb:1
+eco_field = $(word $(2),$(subst :, ,$(1)))
+eco_out   = $(if $(filter 1,$(call eco_field,$(1),6)),$(TOP_FINAL)/6_final.odb,$(TOP_ECO)/$(call eco_field,$(1),1).odb)
+
+# The first pass reads the flow's parasitics, and each later one those of its
+# input, extracted in a session of its own
+eco_spef  = $(if $(filter $(TOP_RESULTS)/6_final.odb,$(call eco_field,$(1),5)),$(TOP_RESULTS)/6_final.spef,$(TOP_ECO)/$(call eco_field,$(1),1).spef)
+eco_extract = ECO_CORNER_LIBS="$(TOP_ECO_LIBS_SS)" ECO_IN=$(1) RCX_RULES=$(KIT)/rcx_patterns.rules ECO_SPEF_OUT=$(2) \
+              $(OPENROAD) -no_splash -threads 4 -exit flow/ecrx_top/eco_extract.tcl > $(2:.spef=_extract.log) 2>&1
+
+.PHONY: top-eco top-eco-steps
+top-eco: top-finish
+	@$(STAGE) top-eco --stamp $(TOP_BUILD)/eco.stamp \
+	  --inputs $(TOP_BUILD)/finish.stamp flow/ecrx_top/eco.tcl flow/ecrx_top/eco_extract.tcl \
+	           flow/ecrx_top/layer_rc.tcl flow/ecrx_port/report_stage.tcl scripts/wire_digest.py \
+	           $(TOP_SETTINGS) $(TOP_BACKEND) constraints/ecrx_top_shift.sdc flow/ecrx_top/flow_shift.sdc \
+	           $(TOP_VIEWS)/ecrx_port_SS.lib $(TOP_VIEWS)/ecrx_port_FF.lib $(TOP_VIEWS)/ecrx_port.gds \
+	  --outputs $(addprefix $(TOP_FINAL)/6_final,.odb .def .v .spef .gds) \
+	  --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_ECO_RUN) $(TOP_ECO_PASSES)' \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-steps
+
+top-eco-steps:
+	rm -rf $(TOP_ECO) $(TOP_FINAL) && mkdir -p $(TOP_ECO) $(TOP_FINAL)
+	$(foreach pass,$(TOP_ECO_PASSES),\
+	  $(if $(filter $(TOP_ECO)/%,$(call eco_spef,$(pass))),$(call eco_extract,$(call eco_field,$(pass),5),$(call eco_spef,$(pass))) &&) \
+	  $(TOP_ECO_RUN) ECO_PASS=$(call eco_field,$(pass),1) \
+	  ECO_CORNER_LIBS="$(TOP_ECO_LIBS_$(call eco_field,$(pass),2))" \
+	  ECO_SDC=$(call eco_field,$(pass),3) ECO_STEPS="$(subst +, ,$(call eco_field,$(pass),4))" \
+	  ECO_IN=$(call eco_field,$(pass),5) ECO_SPEF=$(call eco_spef,$(pass)) ECO_ROUTE=$(call eco_field,$(pass),6) \
+	  ECO_OUT=$(call eco_out,$(pass)) \
+	  $(OPENROAD) -no_splash -threads $(TOP_ECO_CORES) -exit flow/ecrx_top/eco.tcl \
+	  > $(TOP_ECO)/$(call eco_field,$(pass),1).log 2>&1 &&) true
+	$(call eco_extract,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef)
+	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ADDITIONAL_GDS=$(abspath $(TOP_VIEWS))/ecrx_port.gds do-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-wires top-report REPORT=eco \
+	  REPORT_MODES="func shift flow_shift" REPORT_ODB=$(TOP_FINAL)/6_final.odb REPORT_PARASITICS="spef $(TOP_FINAL)/6_final.spef"
+	@grep -h "^eco " $(TOP_ECO)/*.log
+
+# Wires of every net that the repair did not touch, against the finished top
+TOP_ECO_DIGEST = $(OPENROAD) -python -no_splash -exit scripts/wire_digest.py digest
+
+.PHONY: top-eco-wires
+top-eco-wires:
+	$(TOP_ECO_DIGEST) --odb $(TOP_RESULTS)/6_final.odb --out $(TOP_ECO)/wires_before.tsv
+	$(TOP_ECO_DIGEST) --odb $(TOP_FINAL)/6_final.odb --out $(TOP_ECO)/wires_after.tsv
+	$(PYTHON) scripts/wire_digest.py compare --before $(TOP_ECO)/wires_before.tsv \
+	  --after $(TOP_ECO)/wires_after.tsv --touched $(TOP_ECO)/touched.txt > $(TOP_ECO)/wires.txt; \
+	status=$$?; cat $(TOP_ECO)/wires.txt; exit $$status
+
+# The comparison must reject an untouched net whose wire moved and a net that
+# lost its wire
+TOP_ECO_CASES = tests/cases/wire_digest
+
+.PHONY: test_wire_digest
+test_wire_digest:
+	@if $(PYTHON) scripts/wire_digest.py compare --before $(TOP_ECO_CASES)/before.tsv \
+	    --after $(TOP_ECO_CASES)/moved_wire.tsv --touched $(TOP_ECO_CASES)/touched.txt > $(BUILD)/test_wire_digest.txt; then \
+	  cat $(BUILD)/test_wire_digest.txt; echo "test_wire_digest: moved_wire.tsv passed"; exit 1; \
+	fi
+	@cat $(BUILD)/test_wire_digest.txt
+	@grep -q "untouched nets whose wires changed 1" $(BUILD)/test_wire_digest.txt \
+	  || { echo "test_wire_digest: the moved wire was not found"; exit 1; }
+	@grep -q "nets that lost their wires 1" $(BUILD)/test_wire_digest.txt \
+	  || { echo "test_wire_digest: the lost wire was not found"; exit 1; }
+	@echo "test_wire_digest: moved_wire.tsv rejected as it must be"
 
 # ==============================================================================
 # Hand-off views, clock trunk and picture
@@ -239,9 +302,9 @@ TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/ecrx_top,.lef .gds .v .spef .sdc 
 # Abstract, a timing view for each corner in a session of its own, GDS with
 # the partitions' layout, netlist, parasitics and constraints
 .PHONY: top-handoff top-handoff-steps
-top-handoff: top-finish
+top-handoff: top-eco
 	@$(STAGE) top-handoff --stamp $(TOP_BUILD)/views.stamp \
-	  --inputs $(TOP_BUILD)/finish.stamp flow/stage.py flow/ecrx_port/views.tcl flow/ecrx_port/abstract.tcl \
+	  --inputs $(TOP_BUILD)/eco.stamp flow/stage.py flow/ecrx_port/views.tcl flow/ecrx_port/abstract.tcl \
 	           constraints/ecrx_top_views.sdc constraints/ecrx_top_func.sdc \
 	  --outputs $(TOP_HANDOFF_FILES) --text '$(TOP_TOOLS)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-handoff-steps
@@ -249,21 +312,21 @@ top-handoff: top-finish
 top-handoff-steps:
 	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
 	$(foreach corner,SS TT FF,CORNER=$(corner) CORNER_LIBS="$(TECH_LIB_$(corner)) $(TOP_VIEWS)/ecrx_port_$(corner).lib" \
-	  FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  FINAL_ODB=$(TOP_FINAL)/6_final.odb FINAL_SPEF=$(TOP_FINAL)/6_final.spef \
 	  VIEW_SDC=constraints/ecrx_top_views.sdc VIEW_CELL=ecrx_top VIEW_LIB=$(TOP_HANDOFF)/ecrx_top_$(corner).lib \
 	  $(OPENROAD) -no_splash -threads 4 -exit flow/ecrx_port/views.tcl > $(TOP_HANDOFF)/$(corner).log 2>&1 &&) true
-	CORNER_LIBS="$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" FINAL_ODB=$(TOP_RESULTS)/6_final.odb \
-	  FINAL_SPEF=$(TOP_RESULTS)/6_final.spef MODE_SDC=constraints/ecrx_top_func.sdc VIEW_CELL=ecrx_top \
+	CORNER_LIBS="$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" FINAL_ODB=$(TOP_FINAL)/6_final.odb \
+	  FINAL_SPEF=$(TOP_FINAL)/6_final.spef MODE_SDC=constraints/ecrx_top_func.sdc VIEW_CELL=ecrx_top \
 	  VIEW_DIR=$(TOP_HANDOFF) $(OPENROAD) -no_splash -exit flow/ecrx_port/abstract.tcl > $(TOP_HANDOFF)/abstract.log 2>&1
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/ecrx_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/ecrx_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/ecrx_top.spef
+	cp $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF)/ecrx_top.gds
+	cp $(TOP_FINAL)/6_final.v $(TOP_HANDOFF)/ecrx_top.v
+	cp $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/ecrx_top.spef
 
 # Clock spine wire by layer, skew and insertion at SS and FF
 .PHONY: top-clock-trunk
-top-clock-trunk: top-finish
+top-clock-trunk: top-eco
 	$(OPENROAD) -python -no_splash -exit scripts/clock_trunk_report.py \
-	  --odb $(TOP_RESULTS)/6_final.odb --spef $(TOP_RESULTS)/6_final.spef --sdc constraints/ecrx_top_func.sdc \
+	  --odb $(TOP_FINAL)/6_final.odb --spef $(TOP_FINAL)/6_final.spef --sdc constraints/ecrx_top_func.sdc \
 	  --limits flow/ecrx_top/clock_trunk.toml \
 	  --corner SS "$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" \
 	  --corner FF "$(TECH_LIB_FF) $(TOP_VIEWS)/ecrx_port_FF.lib" --out $(TOP_BUILD)/clock_trunk.txt
@@ -287,6 +350,6 @@ signoff:
 
 # Routed layout picture for the run records
 .PHONY: top-route-picture
-top-route-picture: top-finish
-	$(PICTURE_PYTHON) flow/ecrx_port/route_picture.py --def $(TOP_RESULTS)/6_final.def \
+top-route-picture: top-eco
+	$(PICTURE_PYTHON) flow/ecrx_port/route_picture.py --def $(TOP_FINAL)/6_final.def \
 	  --lef $(PORT_LEFS) $(TOP_VIEWS)/ecrx_port.lef --out runs/ecrx_top/routed.png --width 1800

@@ -75,12 +75,12 @@ machine image.
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` |
-| `make ci` | model and unit tests, the four-state reset simulation and the failing cases of the scan flush and the reset simulation, the lock, design, bench, mutant and coverage checks of `ecrx_top`, the partition through placement with `signoff --early` and its floorplan check, and the top through placement on stand-in partition views with `signoff --early` on its synthesized netlist and its floorplan and scan check |
+| `make ci` | model and unit tests, the four-state reset simulation and the failing cases of the scan flush, the reset simulation and the wire comparison, the lock, design, bench, mutant and coverage checks of `ecrx_top`, the partition through placement with `signoff --early` and its floorplan check, and the top through placement on stand-in partition views with `signoff --early` on its synthesized netlist and its floorplan and scan check |
 | `make tech` | derate and limit file and Liberty copies in `build/tech/` |
 | `make synth floorplan place cts grt route finish` | partition stages, each redone when its inputs' content changes |
 | `make views` | partition hand-off views: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | top stages |
-| `make top-eco` | repair of hold, slew and port buffers on the routed top, one mode and corner a session (not yet in the chain to the final database) |
+| `make top-eco` | repair of hold, slew and port buffers on the finished top, one mode and corner a session, with a detailed route of only the changed nets; its result, the flow variant `eco`, is what the hand-off, the checks and sign-off read |
 | `make top-handoff` | top hand-off views, as for the partition |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make clock_trunk top-clock-trunk` | clock trunk wire by layer, skew and insertion of each level |
