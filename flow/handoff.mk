@@ -43,7 +43,7 @@ handoff-port:
 	$(call handoff_level,ecrx_port,$(PORT_VIEWS),$(PORT_RESULTS)/6_final.odb,,$(HANDOFF_PORT_SIGNOFF))
 
 handoff-top: handoff-port
-	$(call handoff_level,ecrx_top,$(TOP_HANDOFF),$(TOP_RESULTS)/6_final.odb,$(HANDOFF_PORT)/ecrx_port_SS.lib,$(HANDOFF_TOP_SIGNOFF))
+	$(call handoff_level,ecrx_top,$(TOP_HANDOFF),$(TOP_FINAL)/6_final.odb,$(HANDOFF_PORT)/ecrx_port_SS.lib,$(HANDOFF_TOP_SIGNOFF))
 
 handoff-collect: handoff-top
 	@$(MAKE) --no-print-directory handoff_check
