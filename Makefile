@@ -264,7 +264,7 @@ route_picture: finish
 
 .PHONY: signoff_port
 signoff_port: views
-	signoff run signoff/ecrx_port.toml --out $(BUILD)/signoff/ecrx_port_full
+	signoff run signoff/ecrx_port.toml --record --out $(BUILD)/signoff/ecrx_port_full
 
 # Placed timing in the functional mode, and a picture
 PICTURE_PYTHON ?= $(PYTHON_EXE)

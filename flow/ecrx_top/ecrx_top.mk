@@ -365,7 +365,7 @@ top-clock-trunk: top-eco
 # a make of its own, the partition first
 .PHONY: top-signoff signoff
 top-signoff: top-handoff
-	signoff run signoff/ecrx_top.toml -j 12 --out $(BUILD)/signoff/ecrx_top_full
+	signoff run signoff/ecrx_top.toml -j 12 --record --out $(BUILD)/signoff/ecrx_top_full
 
 # Every check of both levels runs, and any failing one fails the target
 signoff:
