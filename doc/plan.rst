@@ -197,6 +197,14 @@ Ports                         Delay         Reason
 other registered ports        579 ps        60% of the period outside
 ============================  ============  ==================================
 
+``isp_ready`` is the one input that reaches a clock-gate enable, the skid
+gate of ``port_io``, and the gate sees the clock earlier than the registers
+whose mean arrival the budget counts from. The partition's own timing holds
+the gate's check inside the 650 ps. The partition's timing view gave the top
+41 ps more slack on this pin than flat timing of both netlists found, so
+the top's flow times ``isp*_ready`` at 540 ps rather than 480 ps, and flat
+timing judges the whole path.
+
 In the shift mode the ports other than ``scan_en`` take 60% of the 10 ns
 cycle outside. ``scan_en`` reaches every scan flop of both levels within the
 same cycle, so its budget is split between the chip, the top's tree and the
