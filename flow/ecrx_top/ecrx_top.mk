@@ -138,7 +138,7 @@ TOP_BACKEND = flow/ecrx_top/backend.mk flow/ecrx_top/flow.sdc constraints/ecrx_t
 
 # Detailed routing and finishing take more threads once the partition is done.
 # The count is fixed, since the router repeats exactly only at one count.
-TOP_ROUTE_CORES = 8
+TOP_ROUTE_CORES = 12
 
 # Clock spine, register tree and timing repair on them
 .PHONY: top-cts top-cts-steps

@@ -1,0 +1,86 @@
+.. ----------------------------------------------------------------------------
+.. closure.rst    Run record: closure of the top after its first sign-off
+.. ----------------------------------------------------------------------------
+
+==========================================
+ecrx_top closure after the first sign-off
+==========================================
+
+1. Changes to the top's flow
+============================
+
+The first sign-off run of the top (top back-end record, section 7) failed
+on hold, data slew, static IR drop and the RTL comparison. Each change below
+answers one of those misses at its cause. All of them went into one rebuild
+from synthesis.
+
+=================================  ==========================================
+Miss                               Change
+=================================  ==========================================
+RTL comparison, 90 registers       Synthesis runs ``memory_collect``,
+                                   ``memory_map`` and ``opt_clean`` in the
+                                   canonicalisation step
+                                   (``canonicalize.tcl``), so that the bits
+                                   of the decoder's two-dimensional arrays
+                                   keep their RTL names. The synthesized
+                                   netlist then held ``omega_term[0][8]`` to
+                                   ``[0][15]`` under the RTL's names.
+Static IR drop, 1.54%              Top grid of M5 to M8 at a 5.4 um pitch
+                                   and M9 at 10.8 um, with the M7 to M8 vias
+                                   at the deck's cut pitch (design plan,
+                                   section 7.1)
+Hold at FF into the partitions     The top's tree is balanced to the
+                                   partitions' registers: delay stages above
+                                   the register tree's centre buffer until
+                                   the top's registers sit within +10 ps
+                                   (FF) and +39 ps (SS) of the partitions'
+                                   registers, with each partition's insertion
+                                   delay as the latency of its clock pin
+Hold in shift, -92.2 ps            A shift-mode repair session after the
+                                   tree (``cts_shift.tcl``), with the scan
+                                   enable timed to the partitions' pins
+Scan enable, -1,063 ps flat        A balanced scan-enable tree at the top
+                                   (``scan_enable_tree.tcl``) in place of the
+                                   placement repair's daisy chain, and the
+                                   budget split of the design plan, section 4
+scan_in[28] unbuffered             A port buffer at every scan input in the
+                                   stitching (``scan_stitch.tcl``)
+Data slew, 10 pins                 Buffer removal off in timing repair: it
+                                   joined repeated wires back into nets of
+                                   100 to 146 um after the slew repair had
+                                   split them
+Derates applied twice              The partition's views carry its derates,
+                                   and the top's constraints set a derate of
+                                   1.0 on the partition's cells
+Repair on the routed top           The stage ``top-eco`` between finishing
+                                   and sign-off, which reroutes only the
+                                   nets that it changes
+=================================  ==========================================
+
+2. Rebuild on the earlier partition
+===================================
+
+The rebuild first ran on the partition of run ``portbe-final4``. Its figures
+are those the stages printed. The run was stopped by the loss of its machine
+during the hold repair at global routing, and its databases went with it.
+
+- Floorplan: ``make check_top_floorplan`` met every target, the five chains
+  with their port buffers among them.
+- Placement: setup WNS 0.0 ps, hold -21.7 ps on the placement estimate,
+  46,139 cells.
+- Clock tree: the balance inserted two delay stages (estimate: top registers
+  +15.3 ps after the partitions' registers at SS, +8.0 ps at FF). The repair
+  after the tree took 3,256 hold buffers. SS setup was -5.3 ps at the error
+  counters' clock-gate enable, FF hold -17.5 ps, before global routing. The
+  shift repair then fixed 5 hold endpoints, and the scan enable reached the
+  partitions' pins in 1.3 ns at SS.
+- Global routing at a hold margin of 20 ps: 7,586 endpoints under the
+  margin; the worst stayed at -13.2 ps on ``rd_data[20]``, a path from a
+  partition into the top's decoder, after about 5,250 buffers. The balance
+  that gains hold into the partitions takes the same amount from paths out
+  of them.
+
+The estimate of the balance at placement read the mismatch as -19.5 ps (FF)
+and -33.5 ps (SS) before the stages, where the extracted first sign-off
+database read about -90 ps and -27 ps, so the estimate is a guide and the
+routed database decides.
