@@ -17,7 +17,7 @@ export DESIGN_NAME     = ecrx_top
 export DESIGN_NICKNAME = ecrx_top
 export VERILOG_FILES   = $(TOP_RTL)
 export SDC_FILE        = $(TOP_DIR)/flow.sdc
-export NUM_CORES       = 8
+export NUM_CORES       = 4
 
 # ==============================================================================
 # Libraries
