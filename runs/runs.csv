@@ -25,3 +25,5 @@ top-eco1,ecrx_top,eco,,,,,,,"four passes added 31, 1, 365 and 68 cells; the deta
 top-signoff1,ecrx_top,signoff,32.5,,-92.2,,0,7344.7,"SIGNOFF FAIL with 22 checks passed on top-finish1: hold -14.0 ps func FF and -92.2 ps shift SS, 10 slew pins, IR 1.54%, gate-level runs and RTL comparison; DRC 0 judged markers on 291 of 1452 windows; 179.3 mW"
 flat-final1,ecrx_top,flat,-8.9,-8.9,-19.7,,,,"flat timing on both levels' final netlists: func SS setup -8.9 ps at one clock-gate enable, func FF hold -19.7 ps over 126 endpoints into the partitions, shift SS scan enable -1063 ps over 8473 pins"
 flat-final2,ecrx_top,flat,-8.9,-8.9,-19.7,,,,"flat-final1 again with endpoints under a false path or case analysis counted apart: 0 unconstrained and 29 excepted in func, the chains' first SI pins; slack unchanged"
+port-leaf-grt1,ecrx_port,grt,3.3,0.0,10.2,0,,3731.0,"gates drive their flops, chains in clock-leaf order, scan-enable tree; 1058 hold buffers after the tree, 330 at global route; same figures as the trial run porttrial"
+port-leaf-final1,ecrx_port,finish,24.9,0.0,6.3,0,0,3731.0,"8 threads, detailed route 7 min, 25286 cells; trunk below M5 15.80% (limit 5%), skew 34.5 ps SS and 21.7 ps FF; scan enable 386.6 ps SS"

@@ -86,7 +86,9 @@ set leaf_size   32
 set gate_size   16
 set upper_size  {12 4 4}
 
-set leaf_cell   BUFx4f_ASAP7_75t_L
+# BUFx4f leaves of 32 flops gave 50 to 63 ps of clock slew at TT after
+# routing, two of them over the 60 ps limit, so the leaves are one size up
+set leaf_cell   BUFx6f_ASAP7_75t_L
 set trunk_cell  BUFx12_ASAP7_75t_L
 
 # Gate drive by the flops on it, up to each count

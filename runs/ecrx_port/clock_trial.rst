@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. clock_trial.rst    Run record: trial of gates on their flops and chains by leaf
+.. clock_trial.rst    Run record: gates on their flops and chains by clock leaf
 .. ----------------------------------------------------------------------------
 
 =====================================================
-ecrx_port clock tree and scan order trial
+ecrx_port clock tree and scan order by leaf
 =====================================================
 
 1. Trial tree
