@@ -27,3 +27,4 @@ flat-final1,ecrx_top,flat,-8.9,-8.9,-19.7,,,,"flat timing on both levels' final 
 flat-final2,ecrx_top,flat,-8.9,-8.9,-19.7,,,,"flat-final1 again with endpoints under a false path or case analysis counted apart: 0 unconstrained and 29 excepted in func, the chains' first SI pins; slack unchanged"
 port-leaf-grt1,ecrx_port,grt,3.3,0.0,10.2,0,,3731.0,"gates drive their flops, chains in clock-leaf order, scan-enable tree; 1058 hold buffers after the tree, 330 at global route; same figures as the trial run porttrial"
 port-leaf-final1,ecrx_port,finish,24.9,0.0,6.3,0,0,3731.0,"8 threads, detailed route 7 min, 25286 cells; trunk below M5 15.80% (limit 5%), skew 34.5 ps SS and 21.7 ps FF; scan enable 386.6 ps SS"
+port-leaf-signoff1,ecrx_port,signoff,24.9,0.0,6.3,0,0,3731.0,"SIGNOFF FAIL, 27 passed: clock slew at TT 62.8 ps (limit 60) on 15 flops of one BUFx4f leaf of 32 (clk_leaf_63), 60.9 ps on clk_leaf_11; IR and the rest passed"

@@ -169,7 +169,21 @@ pins, and the M6 straps of VDD and VSS. The obstructions are equal as well.
 The routed databases have the same die and core, the same 286 pin shapes and
 the same supply shapes on every layer from M1 to M6.
 
-7. Sign-off
-===========
+7. Rebuild and sign-off
+=======================
 
-SIGNOFF_PLACEHOLDER
+The tree was adopted and the partition rebuilt from synthesis on eight
+threads (runs ``port-leaf-grt1`` and ``port-leaf-final1``). Every stage gave
+the trial's figures, and detailed routing took 7 minutes. Sign-off on it
+(``port-leaf-signoff1``) failed on clock slew alone::
+
+    FAIL  clocks       8 of 10 items passed, 242 s
+            fail slew/func/TT: 62.753 ps (at most 60), u_port_io/message_mask[31]$_DFF_P_/CLK; 15 of 4828 pins over
+
+Every pin over the limit sits on ``clk_leaf_63``, one BUFx4f leaf of 31
+flops that spans the ISP output registers and the bank queue of lane 3. A
+read of every leaf net at TT on the routed database gave 50 to 63 ps on the
+BUFx4f leaves (``clk_leaf_11`` at 60.9 ps) and less on the clock gates. The
+same pin read 80.9 ps at SS, where the command does not judge clock slew and
+the stage reports count only data pins, so the flow did not see it. The
+leaves are now BUFx6f.
