@@ -28,9 +28,12 @@ export SKIP_BUFFER_REMOVAL    = 1
 # ==============================================================================
 
 # Hold at the fast corner moved by -25 ps from global routing to extraction on
-# the partitions' PHY pins in the last run, so the margin there covers that
+# the partitions' PHY pins in the first routed top. The flow's constraints time
+# those pins 15 ps early, the margin adds 12 ps everywhere, and the repair on
+# the routed top takes what extraction still moves. A margin of 20 ps on every
+# endpoint took over 5,000 buffers and had not converged after 30 minutes.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
-export TOP_GRT_HOLD_MARGIN  = 20
+export TOP_GRT_HOLD_MARGIN  = 12
 
 # The flow's power recovery after repair stops at its own report_power, which
 # needs -scene with two corners loaded (STA-0103), so it stays off and the

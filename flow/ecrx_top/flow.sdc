@@ -19,3 +19,10 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # times the ISP ready inputs 60 ps later than the specification's budget, so
 # that repair keeps the top's part of that path short.
 set_input_delay {*}$core -max 540 [get_ports {isp*_ready}]
+
+# PHY inputs
+# Hold at FF on the PHY inputs moved by -24.8 ps from global routing to
+# extraction on the first routed top, over 368 partition pins. The flow times
+# them 15 ps early, which with the hold margin at global routing covers that
+# move where it was measured without adding buffers everywhere else.
+set_input_delay {*}$core -min -15 $phy_inputs
