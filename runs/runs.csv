@@ -28,3 +28,5 @@ flat-final2,ecrx_top,flat,-8.9,-8.9,-19.7,,,,"flat-final1 again with endpoints u
 port-leaf-grt1,ecrx_port,grt,3.3,0.0,10.2,0,,3731.0,"gates drive their flops, chains in clock-leaf order, scan-enable tree; 1058 hold buffers after the tree, 330 at global route; same figures as the trial run porttrial"
 port-leaf-final1,ecrx_port,finish,24.9,0.0,6.3,0,0,3731.0,"8 threads, detailed route 7 min, 25286 cells; trunk below M5 15.80% (limit 5%), skew 34.5 ps SS and 21.7 ps FF; scan enable 386.6 ps SS"
 port-leaf-signoff1,ecrx_port,signoff,24.9,0.0,6.3,0,0,3731.0,"SIGNOFF FAIL, 27 passed: clock slew at TT 62.8 ps (limit 60) on 15 flops of one BUFx4f leaf of 32 (clk_leaf_63), 60.9 ps on clk_leaf_11; IR and the rest passed"
+port-leaf-grt2,ecrx_port,grt,8.7,0.0,9.9,0,,,"BUFx6f free leaves, rebuilt from the tree"
+port-leaf-final2,ecrx_port,finish,28.0,0.0,6.3,0,0,3730.6,"25249 cells; worst leaf clock slew at TT 58.1 ps (clk_leaf_52), the rest at most 46.0 ps; trunk below M5 15.05%, skew 33.9 ps SS and 17.7 ps FF"
