@@ -187,3 +187,27 @@ BUFx4f leaves (``clk_leaf_11`` at 60.9 ps) and less on the clock gates. The
 same pin read 80.9 ps at SS, where the command does not judge clock slew and
 the stage reports count only data pins, so the flow did not see it. The
 leaves are now BUFx6f.
+
+The rebuild from the tree on (``port-leaf-final2``) read the leaves again at
+TT: ``clk_leaf_52`` at 58.1 ps, the others at most 46.0 ps. Sign-off on it
+(``port-leaf-signoff2``) passed::
+
+    SIGNOFF PASS ecrx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures of the sign-off run against those of the last run on the
+earlier tree are given in the table below.
+
+===============================  ===============  ==================
+Figure                           portbe-final4    port-leaf-signoff2
+===============================  ===============  ==================
+Setup slack, SS                  25.2 ps          28.0 ps
+Hold slack, FF                   6.4 ps           6.3 ps
+Clock slew, TT                   33.4 ps          58.1 ps
+Clock skew (sign-off)            47 ps            20.9 ps
+Static IR drop                   1.19%            0.82%
+Power                            28.34 mW         28.48 mW
+Trunk wire below M5              8.79%            15.05%
+===============================  ===============  ==================
+
+The drop of 0.82% comes with the landing points of the top's new grid, and
+the trunk share is the clock trunk report's on the same database.
