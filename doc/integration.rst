@@ -185,9 +185,9 @@ list it, whose mean is the run's clock arrival. Times are in ps.
 =============  ======  ======  =====  =====  =====  =====  =====
 Level          Clock   Corner  Min    Max    Mean   Skew   Run
 =============  ======  ======  =====  =====  =====  =====  =====
-``ecrx_port``  clk     SS      203.5  245.2  221.8  41.7   P-SO
-``ecrx_port``  clk     TT      147.7  179.2  162.0  31.5   P-SO
-``ecrx_port``  clk     FF      116.0  142.1  128.1  26.1   P-SO
+``ecrx_port``  clk     SS      196.4  217.3  206.7  20.9   P-SO
+``ecrx_port``  clk     TT      144.9  159.4  152.4  14.5   P-SO
+``ecrx_port``  clk     FF      115.5  127.3  121.6  11.8   P-SO
 ``ecrx_top``   clk     SS      348.3  480.9  380.6  132.5  T-SO
 ``ecrx_top``   clk     TT      261.4  367.5  285.8  106.2  T-SO
 ``ecrx_top``   clk     FF      212.5  304.6  232.8  92.1   T-SO
@@ -202,8 +202,8 @@ without derates, at SS and FF only, in the table below.
 =============  ======  =====  =====  =====  =====
 Level          Corner  Min    Max    Skew   Run
 =============  ======  =====  =====  =====  =====
-``ecrx_port``  SS      194.0  251.3  57.3   P-CT
-``ecrx_port``  FF      106.4  140.3  33.8   P-CT
+``ecrx_port``  SS      188.5  222.4  33.9   P-CT
+``ecrx_port``  FF      107.7  125.4  17.7   P-CT
 ``ecrx_top``   SS      339.2  480.3  141.1  T-CT
 ``ecrx_top``   FF      201.8  296.3  94.5   T-CT
 =============  ======  =====  =====  =====  =====
@@ -266,12 +266,12 @@ Supply pins              M6, 19 straps a net, 0.288   M9, 30 straps a net, 1.6 u
                          um wide at 5.4 um pitch      wide
 Grid layers              M1, M2, M5, M6               M7 onto the partitions'
                                                       M6, M8, M9
-Power                    28.34 mW (P-SO)              179.3 mW with the six
+Power                    28.48 mW (P-SO)              179.3 mW with the six
                                                       partitions (T-SO)
-Current at 0.70 V        40.5 mA                      256.2 mA
+Current at 0.70 V        40.7 mA                      256.2 mA
 Share of the 2% drop     1.2%                         0.8%
-Drop on VDD              1.04% (P-SO)                 1.54% (T-SO)
-Drop on VSS              1.19% (P-SO)                 1.42% (T-SO)
+Drop on VDD              0.81% (P-SO)                 1.54% (T-SO)
+Drop on VSS              0.82% (P-SO)                 1.42% (T-SO)
 =======================  ===========================  ===========================
 
 The top's figures hold the six partitions at 28.34 mW each, so the top's
@@ -340,8 +340,10 @@ Chains       Flops                           Clock       Pins
 ===========  ==============================  ==========  ===============
 
 All 29 chains shift through the final netlists of both levels, 36,438 scan
-flops in all (scan flush runs). Four flops of the reset synchronizers have no scan twin and
-stay out of the chains.
+flops in all (scan flush runs). Four flops of the reset synchronizers have no
+scan twin and stay out of the chains. Inside the partition the flops of one
+clock-tree leaf or clock gate follow each other along a chain, so that most
+shift paths share their clock path.
 
 9.2 Protocol
 ------------
@@ -416,7 +418,7 @@ Figure                               Reason
 ===================================  ============================================
 Power of both levels (section 7)     the banks' power is what the model and
                                      3 mW a bank state, and 23.68 of the
-                                     partition's 28.34 mW are its banks (P-SO)
+                                     partition's 28.48 mW are its banks (P-SO)
 Drop of both levels (section 7)      it rests on that power
 Timing of paths at a bank            the typical view, derated by 1.144 late
                                      and 0.87 early, stands in for SS and FF
@@ -460,12 +462,10 @@ Top static drop                            1.54% against its 0.8% share (T-SO)
 Top RTL comparison                         90 of the decoder's registers differ or are
                                            unmatched, while the final netlist is equivalent
                                            to the synthesized one (T-SO)
-Clock trunk wire below the trunk layers    partition 8.79% below M5 (P-CT), top 10.24% below M6
+Clock trunk wire below the trunk layers    partition 15.05% below M5 (P-CT), top 10.24% below M6
                                            (T-CT), against 5%
 Flat timing                                setup -8.9 ps at ``isp5_ready``, hold -19.7 ps at
                                            FF, ``scan_en`` -1,063 ps in ``shift`` (FT)
-Partition drop margin                      1.19% against 1.2%, resting on the banks' typical
-                                           view (P-SO)
 Derates of the partitions' arcs            the figures of these notes were timed with the top
                                            derating them again (section 10)
 Keep-out in the top's abstract             the LEF blocks the keep-out with the rest of the
