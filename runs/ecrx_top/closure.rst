@@ -84,3 +84,40 @@ The estimate of the balance at placement read the mismatch as -19.5 ps (FF)
 and -33.5 ps (SS) before the stages, where the extracted first sign-off
 database read about -90 ps and -27 ps, so the estimate is a guide and the
 routed database decides.
+
+3. Rebuild on the signed-off partition
+======================================
+
+The top was built again from synthesis on the views of the partition run
+``port-leaf-signoff2``. Two settings changed against section 2. The hold
+margin at global routing is 12 ps on every endpoint, and the flow's
+constraints time the PHY inputs 15 ps early, since the move of -24.8 ps from
+global routing to extraction was measured there. The repair on the routed
+top takes what extraction still moves. The stage figures are given in the
+table below, from the stage reports in the sign-off mode's constraints
+(placement parasitics up to the tree, the guides at global routing).
+
+=========================  ===========  ===========  ===========
+Figure                     Placement    Clock tree   Global route
+=========================  ===========  ===========  ===========
+Setup WNS, SS              0.0 ps       -7.6 ps      -0.5 ps
+Hold WNS, SS               n/a          9.4 ps       13.9 ps
+Hold WNS, FF               -21.4 ps     -17.3 ps     11.5 ps
+Slew misses, SS            3            53           0
+Cells                      46,087       50,146       52,887
+Overflow                                             0
+=========================  ===========  ===========  ===========
+
+The balance placed two delay stages, after which the estimate put the top's
+registers 31.8 ps (SS) and 14.9 ps (FF) after the partitions' flops::
+
+    clock_tree: slow registers 425.6 ps, partitions' flops 444.1 ps
+    clock_tree: fast registers 258.7 ps, partitions' flops 272.7 ps
+    clock_tree: 2 delay stages, registers minus partitions' flops 31.8 ps slow, 14.9 ps fast
+
+The hold repair at global routing found 2,101 endpoints under the margin and
+converged in 27 minutes with 2,301 buffers, where the margin of 20 ps in
+section 2 had found 7,586 and not converged. The worst setup path at global
+routing runs from ``cfg_err_limit[17]`` to ``u_port5`` through 12 repeaters
+(705 ps of data path), a setting that crosses the die to the far partition
+and pays for the balance.
