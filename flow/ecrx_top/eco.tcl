@@ -65,10 +65,12 @@ remove_fillers
 
 # Existing cells are locked, so the repair neither moves nor resizes them
 set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 set cells_before [llength [$block getInsts]]
@@ -117,11 +119,21 @@ foreach step $::env(ECO_STEPS) {
 # Legalisation of the new cells
 # ==============================================================================
 
+# The repair resizes some locked cells in place, which then overlap their
+# neighbours, so those are legalised with the new cells
+set resized 0
+foreach inst $locked {
+  if { [[$inst getMaster] getName] ne [dict get $masters [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco $::env(ECO_PASS): $resized cells resized in place"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement
+check_placement -verbose
 
 set new_cells [expr { [llength [$block getInsts]] - $cells_before }]
 
