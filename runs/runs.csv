@@ -34,3 +34,6 @@ port-leaf-signoff2,ecrx_port,signoff,28.0,0.0,6.3,0,0,3730.6,"SIGNOFF PASS, 28 p
 top-place5,ecrx_top,place,0.0,0.0,-21.4,,,6809.9,"rebuild on the partition of port-leaf-signoff2 with the new grid, scan-enable tree and port buffers: 46087 cells, SLVT 31.8%, 3 slew misses up to 11.4 ps at scan_out[0]; check_top_floorplan met every target"
 top-cts4,ecrx_top,cts,-7.6,-44.6,-17.3,,,7169.2,"balance to the partitions' flops: 2 delay stages, estimate +31.8 ps SS and +14.9 ps FF; 3222 hold buffers in func, 7 in shift; scan_en reaches the partitions' pins with 143.5 ps of its 1.5 ns to spare; 53 slew misses at SS before global routing"
 top-grt4,ecrx_top,grt,-0.5,-0.5,11.5,0,,7388.5,"hold margin 12 ps with the PHY inputs timed 15 ps early: 2101 endpoints, 2301 hold buffers, converged in 27 min; 439 slew buffers; no overflow (5.3% usage); SS setup -0.5 ps from cfg_err_limit[17] to u_port5 through 12 repeaters, SS hold 13.9 ps, FF hold 11.5 ps, no slew miss; 52887 cells"
+top-route2,ecrx_top,route,,,,,0,,"28 min on 12 threads; 0 markers at the end; 324966 um"
+top-finish2,ecrx_top,finish,32.0,0.0,0.2,,,7388.5,"extracted: SS setup 32.0 ps, SS hold 3.7 ps, FF hold 0.2 ps, one data pin 1.1 ps over the slew limit at SS (u_err_counters/place13671/A); 52887 cells"
+top-eco2,ecrx_top,eco,,,,,,,"first pass stopped in check_placement (DPL-0033): repair_design had resized 7 locked cells in place, which the detailed placer could not move; resized cells are now legalised with the new ones"
