@@ -39,9 +39,13 @@ set_case_analysis 0 [get_ports test_mode]
 source build/tech/derate.tcl
 
 # The partitions' timing views are written with these derates applied inside
-# them, so their arcs take none again here
-set_timing_derate -cell_delay -late  1.0 [get_lib_cells */ecrx_port]
-set_timing_derate -cell_delay -early 1.0 [get_lib_cells */ecrx_port]
+# them, so their arcs take none again here. Flat timing reads the partition's
+# netlist instead of its views, and its cells take the derates above.
+set port_views [get_lib_cells -quiet */ecrx_port]
+if {[llength $port_views]} {
+  set_timing_derate -cell_delay -late  1.0 $port_views
+  set_timing_derate -cell_delay -early 1.0 $port_views
+}
 
 # ==============================================================================
 # Drivers and loads
