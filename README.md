@@ -19,48 +19,52 @@ in `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off. The partition passes sign-off on every check
-in both modes (SIGNOFF PASS); its clock trunk target, a check of the
-project's own, is still missed. The top is routed to GDS at full size with
-timing met at setup, and its first sign-off run completed (SIGNOFF FAIL,
-22 checks passed) with misses in hold, data slew, static IR drop and the
-RTL comparison (`runs/ecrx_top/back_end.rst`, section 7). Its gate-level
-runs, which also failed there, pass since the bench starts the design's
-assertions after the first reset. The RTL is
-frozen at commit `69c1eca` (design plan, section 11).
+The design is not signed off. The partition `ecrx_port` passes sign-off on
+every check in both modes (SIGNOFF PASS, run `port-leaf-signoff2`). The top
+`ecrx_top` is routed at full size on that partition's views, and its
+sign-off run on the finished database (`top-signoff2`) fails on three
+items: one data pin 1.1 ps over the slew limit, clock slew at TT on six
+`pclk` pins of one stock-tree leaf, and static IR drop in the row of cells
+just above the partitions. Setup and hold pass in both modes at every
+corner, and so do the RTL comparison, DRC and LVS. The routed repair that
+follows finishing (`make top-eco`) was run on that database, and its record
+says how far it got (`runs/ecrx_top/closure.rst`). The RTL is frozen at
+commit `69c1eca` (design plan, section 11).
 
-The figures below come from the runs named in the last column. The
-partition's come from commit `084176e`, whose partition inputs are those of
-the current commit. The top's come from its build in this pass, whose flow
-inputs are those of the current commit, and from the sign-off run on it.
-`runs/runs.csv` lists every run, and `runs/signoff.csv`, written by
-`scripts/signoff_csv.py` from each level's sign-off report, gives the
-sign-off figures of each level.
+The figures below come from the runs named in the last column, recorded in
+`runs/runs.csv`. Both levels were built from an empty `build/` in stages
+on the flow inputs of commit `a732923`, the partition first and the top on
+its views. `runs/signoff.csv` holds the figures that each level's sign-off
+run wrote with `--record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +25.2 ps; top: +32.5 ps (func, SS), routed and extracted; flat: -8.9 ps at one clock-gate enable | partition and top sign-off runs; `make flat_timing` |
-| Hold at SS and FF | no negative slack | partition: +14.5 ps at SS, +6.4 ps at FF; top: -14.0 ps at FF over 368 PHY inputs of the partitions, -92.2 ps in shift at SS at scan_in[24]; flat: -19.7 ps at FF | partition and top sign-off runs; `make flat_timing` |
-| Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns, hold +6.4 ps; top: setup met; flat: scan enable -1,063 ps at SS | partition and top sign-off runs; `make flat_timing` |
-| Clock slew at registers | 60 ps | partition: 33.4 ps; top: passes | partition and top sign-off runs |
-| Data slew | 110 ps | partition: no violation; top: 10 pins over at SS, worst 166.5 ps | partition and top sign-off runs (electrical) |
-| Clock trunk wire below M5 (partition) | at most 5% | 8.79%, not met | `make clock_trunk`, `runs/ecrx_port/clock_tree.rst` |
-| Clock trunk wire below M6 (top) | at most 5% | 10.24%, not met; skew 141.1 ps at SS | `make top-clock-trunk` |
-| SLVT share | at most 32% | partition 16.5%; top 28.4% | `make slvt` |
-| Starting utilization (partition) | 52% | 52.0%, 57.4% after routing | `make check_floorplan`, partition sign-off run |
-| Keep-out gap under the northeast corner | at least 20 um | 20.23 um | `make check_top_floorplan` |
-| Channels between partitions | at most 12 um | 11.93 um | `make check_top_floorplan` |
-| Routing layers | partition M1-M6, top M1-M7 | partition routed on M2-M6; top on M2-M7, no router marker | partition and top sign-off runs (routing) |
-| Static IR drop | partition 1.2%, top 0.8% | partition 1.19%, fed at the top's M7 landings; top 1.54%, not met | partition and top sign-off runs (ir) |
-| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 0 judged markers on 291 of 1,452 windows, LVS traced clean | partition and top sign-off runs |
-| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops; all 29 shift through the final netlists of both levels (36,438 scan flops) | `make scan_flush scan_flush_top` |
+| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.0 ps; top: setup met in both modes at every corner; flat: -5.2 ps on one setting path into `u_port5` | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
+| Hold at SS and FF | no negative slack | partition: +24.1 ps at SS, +6.3 ps at FF; top: met in both modes; flat: -8.5 ps at FF over 121 PHY inputs of ports 3 and 5 | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
+| Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: met; flat: scan enable met with 2.59 ns to spare | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
+| Clock slew at registers (TT) | 60 ps | partition: 58.1 ps; top: 62.3 ps on 6 `pclk` pins | `port-leaf-signoff2`, `top-signoff2` |
+| Data slew | 110 ps | partition: no violation; top: 1 pin at 111.1 ps at SS | `port-leaf-signoff2`, `top-signoff2` |
+| Clock trunk wire below M5 (partition) | at most 5% | 15.05% on the signed-off tree; 3.40% with the trunk routed ahead of the nets, now in the flow | `make clock_trunk` on `port-leaf-final2` and `port-trunk3-final2` |
+| Clock trunk wire below M6 (top) | at most 5% | 13.45%, not met; skew 145.2 ps at SS at the top's sinks | `make top-clock-trunk` on `top-finish2` |
+| SLVT share | at most 32% | partition 16.5%, top 31.8% at placement | `make slvt`, `top-place5` |
+| Starting utilization (partition) | 52% | 52.0%, 55.0% after routing | `make check_floorplan`, `port-leaf-signoff2` |
+| Keep-out gap under the northeast corner | at least 20 um | met | `make check_top_floorplan` on `top-place5` |
+| Channels between partitions | at most 12 um | met | `make check_top_floorplan` on `top-place5` |
+| Routing layers | partition M1-M6, top M1-M7 | both routed with no router marker | `port-leaf-signoff2`, `top-signoff2` |
+| Static IR drop | partition 1.2%, top 0.8% | partition 0.82%; top 1.08% on VDD, worst in the row above the partitions, with the partitions' nodes at 0.53% | `port-leaf-signoff2`, `top-signoff2` |
+| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top DRC_TOP, LVS traced clean | `port-leaf-signoff2`, `top-signoff2` |
+| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains shift through the final netlists | `make scan_flush`, `scan-top2` |
 | Control outputs after reset | none unknown | 33 of 33 known | `make reset_sim` |
 | Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` |
-| Bench | every run passes | 14 of 14 items, 10 runs (34.3 s) | `signoff run --only bench` |
-| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `signoff run --only coverage` |
-| Mutants | 85% and 70% | partition 86.7% and 85.0%; top 93.3% and 95.0% | partition and top sign-off runs |
-| Power | reported, no limit | top 179.3 mW with each partition's 28.34 mW | top sign-off run (power) |
-| Cells | plan: 22,000 a partition, 24,000 top | 28,754 a partition, 52,091 top (routed) | partition sign-off run, top finishing |
+| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 11 and 16 | `top-signoff2`, `port-leaf-signoff2` |
+| Coverage (top bench) | 90% of lines and branches | passes | `top-signoff2` |
+| Mutants | 85% and 70% | partition 86.7% and 85.0%; top passes | `port-leaf-signoff2`, `top-signoff2` |
+| Power | reported, no limit | partition 28.48 mW; top TOP_POWER | `port-leaf-signoff2`, `top-signoff2` |
+| Cells | plan: 22,000 a partition, 24,000 top | 25,249 a partition, 52,887 top (routed) | `port-leaf-final2`, `top-finish2` |
+
+| Closed | Open |
+|---|---|
+| partition sign-off; top setup and hold in both modes; top RTL comparison; top DRC and LVS; derates applied once; scan-enable budget in flat timing; partition trunk share (with the trunk route, not yet under the top) | top data slew (1 pin) and clock slew (6 `pclk` pins); top static IR drop; top clock trunk share; flat timing setup and hold; the routed repair's run to the end; hand-off views and release 1.0 on the closing databases |
 
 ## Tools
 
@@ -102,13 +106,12 @@ Each open target stands in `signoff/pending` with its figure.
 
 | Item | State |
 |---|---|
-| Top hold | -14.0 ps at FF at the partitions' PHY inputs, -92.2 ps in shift at scan_in[24]; the repair on the routed top began to route every net again and was stopped (`runs/ecrx_top/back_end.rst`) |
-| Top data slew and a port buffer | 10 pins up to 166.5 ps at SS; scan_in[28] reaches its first flop unbuffered |
-| Top static IR drop | 1.54% against 0.8%; the grid above the partitions needs more M7 landings or denser M8 and M9 straps |
-| Top RTL comparison | 90 of 7,601 registers of the decoder differ or are unmatched; output equivalence with the synthesized netlist holds |
-| Top clock spine below M6 | 10.24% against 5% |
-| Flat timing | fails: hold at the partitions' inputs, one setup path, the shift scan-enable budget (`runs/ecrx_top/flat_timing.rst`) |
-| Partition clock trunk below M5 | 8.79% against 5% |
-| Derates on the partition's views | applied in the views and again at the top, a pessimism |
-| Partition IR margin | 1.19% against 1.2%, resting on 3 mW a bank and the banks' typical view |
+| Top data slew | 1 pin at 111.1 ps at SS on the finished top; the routed repair's slew pass buffers it |
+| Top clock slew | 62.3 ps at TT on 6 `pclk` pins: one leaf of the stock `pclk` tree (`clkbuf_4_10__f_pclk`) spans 67 um to the port-hold synchronizers |
+| Top static IR drop | 1.08% on VDD against 0.8%; every node over 0.8% lies in the row at y = 110.97 um just above the partitions, while the partitions' nodes read 0.53% |
+| Top clock spine below M6 | 13.45% against 5%; the partition's trunk route ahead of the nets is not yet tried at the top |
+| Flat timing | setup -5.2 ps on `cfg_err_limit[17]` into `u_port5`; hold -8.5 ps at FF over 121 PHY inputs of ports 3 and 5, and -8.1 ps in `shift` (`runs/ecrx_top/closure.rst`) |
+| Routed repair | its four passes ran; the detailed route of the changed nets was killed once for memory while sign-off ran beside it (`runs/ecrx_top/closure.rst`) |
+| Hand-off and release 1.0 | the views, the manifest and the view check were not rebuilt on the closing databases, and no release was marked |
+| Partition rebuilt with the trunk route | the partition in `make` now routes its trunk first (3.40%, SIGNOFF PASS on `port-trunk3-signoff1`); the top has not been built on that partition's views |
 | ISP read-out rate | 534 cycles a group rather than 239 (design review D1) |
