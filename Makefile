@@ -134,12 +134,14 @@ port-cts-steps:
 	$(MAKE) --no-print-directory port-report REPORT=cts \
 	  REPORT_ODB=$(PORT_RESULTS)/4_cts.odb REPORT_PARASITICS=placement
 
-# Global route, with repair on its parasitics. Detailed routing waits until
-# this shows no overflow and nearly met timing.
+# Global route, with repair on its parasitics, then the clock trunk's
+# detailed route, which the signal nets' route keeps. Detailed routing waits
+# until this shows no overflow and nearly met timing.
 .PHONY: grt port-grt-steps
 grt: cts
 	@$(STAGE) grt --stamp $(PORT_BUILD)/grt.stamp \
 	  --inputs $(PORT_BUILD)/cts.stamp $(PORT_SETTINGS) $(PORT_BACKEND) flow/ecrx_port/global_route.tcl \
+	           flow/ecrx_port/trunk_route.py \
 	  --outputs $(PORT_RESULTS)/5_1_grt.odb --text '$(PORT_TOOLS) $(PORT_ORFS)' \
 	  -- $(MAKE) --no-print-directory port-grt-steps
 
@@ -149,6 +151,11 @@ port-grt-steps:
 	$(MAKE) --no-print-directory port-report REPORT=grt \
 	  REPORT_ODB=$(PORT_RESULTS)/5_1_grt.odb REPORT_PARASITICS=global_routes
 	@grep -A12 "Final congestion report" $(PORT_BUILD)/logs/asap7/ecrx_port/base/5_1_grt.log | tail -11
+	$(OPENROAD) -python -no_splash -exit flow/ecrx_port/trunk_route.py --odb $(PORT_RESULTS)/5_1_grt.odb \
+	  --report $(PORT_BUILD)/reports/asap7/ecrx_port/base/5_1_trunk_drc.rpt --threads 4 \
+	  > $(PORT_BUILD)/logs/asap7/ecrx_port/base/5_1_trunk.log 2>&1 \
+	  || { tail -5 $(PORT_BUILD)/logs/asap7/ecrx_port/base/5_1_trunk.log; exit 1; }
+	@grep "^trunk_route:" $(PORT_BUILD)/logs/asap7/ecrx_port/base/5_1_trunk.log
 
 # Detailed route and fill cells
 .PHONY: route port-route-steps
