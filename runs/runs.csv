@@ -34,3 +34,6 @@ port-leaf-signoff2,ecrx_port,signoff,28.0,0.0,6.3,0,0,3730.6,"SIGNOFF PASS, 28 p
 top-place5,ecrx_top,place,0.0,0.0,-21.4,,,6809.9,"rebuild on the partition of port-leaf-signoff2 with the new grid, scan-enable tree and port buffers: 46087 cells, SLVT 31.8%, 3 slew misses up to 11.4 ps at scan_out[0]; check_top_floorplan met every target"
 top-cts4,ecrx_top,cts,-7.6,-44.6,-17.3,,,7169.2,"balance to the partitions' flops: 2 delay stages, estimate +31.8 ps SS and +14.9 ps FF; 3222 hold buffers in func, 7 in shift; scan_en reaches the partitions' pins with 143.5 ps of its 1.5 ns to spare; 53 slew misses at SS before global routing"
 top-grt4,ecrx_top,grt,-0.5,-0.5,11.5,0,,7388.5,"hold margin 12 ps with the PHY inputs timed 15 ps early: 2101 endpoints, 2301 hold buffers, converged in 27 min; 439 slew buffers; no overflow (5.3% usage); SS setup -0.5 ps from cfg_err_limit[17] to u_port5 through 12 repeaters, SS hold 13.9 ps, FF hold 11.5 ps, no slew miss; 52887 cells"
+port-trunk3-grt1,ecrx_port,grt,8.7,0.0,9.9,0,,3730.6,"port-leaf-grt2's clock tree database on 4 threads; the clock trunk then routed alone with M2-M4 open only around its pins and kept fixed: 56.8 of 1667.4 um below M5 (3.41%)"
+port-trunk3-final1,ecrx_port,finish,28.8,0.0,6.3,0,0,3730.6,"signal nets routed around the fixed trunk, 0 violations after 6 iterations, 871 s on 4 threads; trunk below M5 3.40% (limit 5%), skew 34.6 ps SS and 19.0 ps FF"
+port-trunk3-signoff1,ecrx_port,signoff,28.8,0.0,6.3,0,0,3730.6,"SIGNOFF PASS, 29 passed, on port-trunk3-final1: clock slew 56.8 ps, clock skew 21.7 ps, port skew 9.8 ps, IR drop 0.82%, 28.47 mW"
