@@ -37,3 +37,4 @@ top-grt4,ecrx_top,grt,-0.5,-0.5,11.5,0,,7388.5,"hold margin 12 ps with the PHY i
 port-trunk3-grt1,ecrx_port,grt,8.7,0.0,9.9,0,,3730.6,"port-leaf-grt2's clock tree database on 4 threads; the clock trunk then routed alone with M2-M4 open only around its pins and kept fixed: 56.8 of 1667.4 um below M5 (3.41%)"
 port-trunk3-final1,ecrx_port,finish,28.8,0.0,6.3,0,0,3730.6,"signal nets routed around the fixed trunk, 0 violations after 6 iterations, 871 s on 4 threads; trunk below M5 3.40% (limit 5%), skew 34.6 ps SS and 19.0 ps FF"
 port-trunk3-signoff1,ecrx_port,signoff,28.8,0.0,6.3,0,0,3730.6,"SIGNOFF PASS, 29 passed, on port-trunk3-final1: clock slew 56.8 ps, clock skew 21.7 ps, port skew 9.8 ps, IR drop 0.82%, 28.47 mW"
+port-trunk3-final2,ecrx_port,finish,28.8,0.0,6.3,0,0,3730.6,"make clock_trunk from synthesis through the stamped stages on 4 threads, 46 min; every database up to the clock tree equal to port-leaf-final2's and the final database to port-trunk3-final1's, byte for byte; trunk below M5 3.40%"

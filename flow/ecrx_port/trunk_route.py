@@ -194,6 +194,7 @@ def main():
     parser.add_argument("--margin", nargs=2, type=float, default=(0.15, 0.09), metavar=("X", "Y"))
     parser.add_argument("--strap-clearance", type=float, default=0.25)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--iterations", type=int, help="last router iteration, the router's own by default")
     parser.add_argument("--report", required=True, type=Path, help="router violations")
     args = parser.parse_args()
 
@@ -231,7 +232,8 @@ def main():
 
     tcl(design, f"set_thread_count {args.threads}")
     tcl(design, f"set_routing_layers -signal {args.layers} -clock {args.layers}")
-    tcl(design, f"detailed_route -output_drc {args.report} -verbose 1")
+    last = f" -droute_end_iter {args.iterations}" if args.iterations else ""
+    tcl(design, f"detailed_route -output_drc {args.report} -verbose 1{last}")
     violations = args.report.read_text().count("violation type") if args.report.is_file() else 0
     if violations:
         sys.exit(f"trunk_route: {violations} router violations on the trunk, see {args.report}")

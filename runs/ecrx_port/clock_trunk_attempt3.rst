@@ -62,7 +62,15 @@ lower path other than a short stack at each pin, and no other net competes
 for the upper tracks. The routed trunk is copied into the stage's database
 with every path FIXED, which the detailed router of the route stage keeps
 and routes the signal nets around. Any router violation left on the trunk
-stops the stage.
+stops the stage and leaves its database as global routing wrote it. With
+windows of the pins' own size and no strap clearance, on the global routes
+of ``port-leaf-grt2``, the stage stopped as it must::
+
+    trunk_route: 2023 router violations on the trunk, see /tmp/t3/bad_drc.rpt
+
+That case was cut to three router iterations (``--iterations 2``). Left to
+the router's own end, it still held 1,895 violations after 19 iterations
+and was stopped by hand.
 
 The trunk is every net from the clk port whose loads all drive clock nets,
 which is the trunk of the clock trunk report (45 nets), found without the
@@ -77,7 +85,8 @@ timing engine. The stage printed::
     trunk_route: total 1667.4 um, fixed
 
 The trunk's own route took 3 minutes on 4 threads and ended with no
-violation after five iterations. The rest of the flow is unchanged.
+violation after six iterations (203 after the first). The rest of the flow
+is unchanged.
 
 3. Run
 ======
@@ -86,8 +95,16 @@ The run ``port-trunk3-final1`` took the tree of ``port-leaf-final2``: its
 database after the clock tree stage was copied byte for byte, and global
 routing on it gave the same congestion report, 149,472 um of wire and the
 same timing as ``port-leaf-grt2``. Its stages were run on 4 threads
-(``NUM_CORES`` in ``backend.mk``, for this trial only). The detailed route
-of the signal nets around the fixed trunk ended clean::
+(``NUM_CORES`` in ``backend.mk``, for this trial only). A copied build is
+out of date in every stage in another worktree, since a stamp's hash
+covers the ORFS command line with its absolute paths, so this run used the
+stage recipes (``port-grt-steps``, ``port-route-steps``,
+``port-finish-steps``, ``port-clock-trunk``). ``make clock_trunk`` was then
+run from synthesis through the stamped stages (``port-trunk3-final2``, 46
+minutes). Its synthesis, floorplan, placement and clock tree databases
+equal those of ``port-leaf-final2`` and its final database equals that of
+``port-trunk3-final1``, byte for byte. The detailed route of the signal
+nets around the fixed trunk ended clean::
 
     [INFO DRT-0195] Start 0th optimization iteration.    Number of violations = 8060.
     [INFO DRT-0195] Start 3rd optimization iteration.    Number of violations = 17.
@@ -192,14 +209,13 @@ Router and deck violations     0, 0                0, 0
 7. Not run or open
 ==================
 
-The stages were not run through their stamps. A stamp's hash covers the
-ORFS command line, which holds the worktree's absolute paths, so the copied
-build was out of date in every stage from synthesis on. The trial ran the
-stage recipes (``port-grt-steps``, ``port-route-steps``,
-``port-finish-steps``, ``port-clock-trunk``) on the copied database of the
-clock tree stage instead, and ``make clock_trunk`` itself was not run.
-
-The trunk's route is judged by the detailed router alone, and a trunk that
-the router cannot route inside the windows stops the stage rather than
-falling back. The pin windows and the strap clearance were set on this
-floorplan and were not varied. The figures above come from one placement.
+The trunk's route is judged by the detailed router alone. A trunk that it
+cannot route inside the windows stops the stage, and there is no fallback
+to the earlier flow. The pin windows (0.15 by 0.09 um) and the strap
+clearance (0.25 um) were set on this floorplan and not varied, and the
+figures come from one placement. The ``--iterations`` option was added
+after both runs and is unset in the flow. The trunk's wire stays FIXED in
+the final database, which extraction, the views and sign-off read as
+routed wire. The sign-off run was not recorded in
+``runs/signoff.csv``. The trial's Liberty views were written but not
+compared with the current ones, and the top was not rebuilt on them.
