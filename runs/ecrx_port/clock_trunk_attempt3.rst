@@ -216,6 +216,6 @@ clearance (0.25 um) were set on this floorplan and not varied, and the
 figures come from one placement. The ``--iterations`` option was added
 after both runs and is unset in the flow. The trunk's wire stays FIXED in
 the final database, which extraction, the views and sign-off read as
-routed wire. The sign-off run was not recorded in
-``runs/signoff.csv``. The trial's Liberty views were written but not
-compared with the current ones, and the top was not rebuilt on them.
+routed wire. The sign-off run was not recorded in ``runs/signoff.csv``.
+The trial's Liberty views were written but not compared with the current
+ones, and the top was not rebuilt on them.
