@@ -3,6 +3,15 @@
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
+# Threads
+# ==============================================================================
+
+# Four threads from the clock tree on, the count of the recorded run
+# port-trunk3-final2, since the router repeats exactly only at one count.
+# Set here, since config.mk is an input of every stage from synthesis on.
+export NUM_CORES = 4
+
+# ==============================================================================
 # Clock tree
 # ==============================================================================
 
