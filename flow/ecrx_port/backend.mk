@@ -6,9 +6,11 @@
 # Threads
 # ==============================================================================
 
-# Four threads from the clock tree on, the count of the recorded run
-# port-trunk3-final2, since the router repeats exactly only at one count.
-# Set here, since config.mk is an input of every stage from synthesis on.
+# Four threads, the count of the recorded run port-trunk3-final2, since the
+# router repeats exactly only at one count. It is set here, where only the
+# stages from the clock tree on take it as an input, and it overrides the
+# count of config.mk for every stage. Synthesis and placement gave the same
+# databases at eight threads and at four.
 export NUM_CORES = 4
 
 # ==============================================================================
