@@ -121,3 +121,63 @@ section 2 had found 7,586 and not converged. The worst setup path at global
 routing runs from ``cfg_err_limit[17]`` to ``u_port5`` through 12 repeaters
 (705 ps of data path), a setting that crosses the die to the far partition
 and pays for the balance.
+
+4. Routing, finishing and sign-off
+==================================
+
+Detailed routing took 28 minutes on 12 threads and ended with no marker on
+324,966 um of wire. The extracted database (``top-finish2``) read setup
++32.0 ps at SS, hold +3.7 ps at SS and +0.2 ps at FF, with one data pin
+1.1 ps over the slew limit at SS. Hold at FF moved by -11.3 ps from global
+routing to extraction, where the first routed top had moved by -24.8 ps.
+
+Sign-off on that database (``top-signoff2``, run with ``-D final`` on the
+flow's own variant, since the repair had not finished) gave the results in
+the table below against the first sign-off run of the top.
+
+=====================  ================================  ==================================
+Check                  top-signoff1                      top-signoff2
+=====================  ================================  ==================================
+slack                  hold -14.0 ps func FF,            every mode and corner met
+                       -92.2 ps shift SS
+rtl                    90 registers differ or unmatched  passes
+electrical             10 pins, worst 166.5 ps           1 pin, 111.1 ps
+clocks                 passes                            6 ``pclk`` pins at 62.3 ps at TT
+ir                     1.54% VDD, 1.42% VSS              1.08% VDD
+=====================  ================================  ==================================
+
+Every other check passed in both runs. The command also failed the rows of
+``signoff/pending`` under which nothing failed any more (slack and rtl),
+which are now removed.
+
+The clock slew miss is on one leaf of the stock ``pclk`` tree,
+``clkbuf_4_10__f_pclk``, at x = 69 um, whose loads reach the six
+synchronizers of the port-hold flags at x = 131 to 134 um. They sit beside
+their ``clk`` sources, as a crossing wants, 65 um from the leaf. The flow's
+own reports count data pins only, so the miss first showed at sign-off.
+
+The drop map of ``ir/VDD.voltage.csv`` puts every node over the top's share
+in one row of cells, at y = 110.97 um, the first row above the partitions.
+The worst node there reads 7.59 mV, the partitions' nodes 3.7 mV (0.53%, as
+the plan's estimate gave), and the rest of the top under 2 mV. One row that
+drops more than its neighbours on both sides points to rails that reach the
+grid only far apart, at the edge of the partitions' blockage, and not to
+the straps' pitch. That reading rests on the map alone.
+
+The balance of section 3 held after extraction. The mean arrival at the
+top's registers against that at the partitions' flops (the partition pin's
+arrival at the top plus the partition's own sign-off latencies) is given in
+the table below, with the first sign-off run's figures, in ps.
+
+==================  =============  =============
+Mean arrival, FF    top-signoff1   top-signoff2
+==================  =============  =============
+Top registers       232.8          264.2
+Partitions' flops   304.2          263.1
+Difference          -71.4          +1.1
+==================  =============  =============
+
+At SS the top's registers lie 397.8 to 526.6 ps and the partitions' flops
+400.7 to 443.4 ps, a skew of 128.8 ps over both, against 141.1 ps at the
+top's sinks alone in the first run. The top's registers alone spread over
+128.8 ps, so the skew that remains is the top's own tree.
