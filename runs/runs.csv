@@ -41,3 +41,7 @@ port-trunk3-grt1,ecrx_port,grt,8.7,0.0,9.9,0,,3730.6,"port-leaf-grt2's clock tre
 port-trunk3-final1,ecrx_port,finish,28.8,0.0,6.3,0,0,3730.6,"signal nets routed around the fixed trunk, 0 violations after 6 iterations, 871 s on 4 threads; trunk below M5 3.40% (limit 5%), skew 34.6 ps SS and 19.0 ps FF"
 port-trunk3-signoff1,ecrx_port,signoff,28.8,0.0,6.3,0,0,3730.6,"SIGNOFF PASS, 29 passed, on port-trunk3-final1: clock slew 56.8 ps, clock skew 21.7 ps, port skew 9.8 ps, IR drop 0.82%, 28.47 mW"
 port-trunk3-final2,ecrx_port,finish,28.8,0.0,6.3,0,0,3730.6,"make clock_trunk from synthesis through the stamped stages on 4 threads, 46 min; every database up to the clock tree equal to port-leaf-final2's and the final database to port-trunk3-final1's, byte for byte; trunk below M5 3.40%"
+top-signoff2,ecrx_top,signoff,32.0,,0.2,,0,7388.5,"SIGNOFF FAIL on top-finish2 (run with -D final on the flow's variant), 24 passed: setup and hold met in both modes at every corner, RTL comparison passes (the pending rows of both then failed as stale); clock slew 62.3 ps at TT on 6 pclk pins; 1 data pin 111.1 ps at SS; IR 1.08% VDD and 0.63% VSS; DRC 0 judged markers; 180.2 mW"
+top-trunk2,ecrx_top,finish,,,,,,,"clock trunk report on top-finish2: 13.45% of 6719 um below M6; insertion 388.3-533.5 ps SS, 231.8-313.5 ps FF without derates"
+flat-final2,ecrx_top,flat,-5.2,-5.2,-8.5,,,,"flat timing of top-finish2 with port-leaf-final2: func SS setup -5.2 ps (cfg_err_limit[17] to u_port5), func FF hold -8.5 ps over 121 PHY inputs, shift SS setup +2593 ps (scan enable met), shift FF hold -8.1 ps; two derate lines matched nothing"
+scan-top2,ecrx_top,flat,,,,,,,"scan flush of top-finish2 and port-leaf-final2: 29 chains, 36436 scan flops shifted through; reset_sim 33 of 33 outputs known"
