@@ -40,7 +40,7 @@ run wrote with `--record`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.0 ps; top: setup met in both modes at every corner; flat: -5.2 ps on one setting path into `u_port5` | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
-| Hold at SS and FF | no negative slack | partition: +24.1 ps at SS, +6.3 ps at FF; top: met in both modes; flat: -8.5 ps at FF over 121 PHY inputs of ports 3 and 5 | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
+| Hold at SS and FF | no negative slack | partition: +24.1 ps at SS, +6.3 ps at FF; top: +0.2 ps, met in both modes at every corner; flat: -8.5 ps at FF over 121 PHY inputs of ports 3 and 5 | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
 | Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: met; flat: scan enable met with 2.59 ns to spare | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
 | Clock slew at registers (TT) | 60 ps | partition: 58.1 ps; top: 62.3 ps on 6 `pclk` pins | `port-leaf-signoff2`, `top-signoff2` |
 | Data slew | 110 ps | partition: no violation; top: 1 pin at 111.1 ps at SS | `port-leaf-signoff2`, `top-signoff2` |
@@ -51,15 +51,15 @@ run wrote with `--record`.
 | Keep-out gap under the northeast corner | at least 20 um | met | `make check_top_floorplan` on `top-place5` |
 | Channels between partitions | at most 12 um | met | `make check_top_floorplan` on `top-place5` |
 | Routing layers | partition M1-M6, top M1-M7 | both routed with no router marker | `port-leaf-signoff2`, `top-signoff2` |
-| Static IR drop | partition 1.2%, top 0.8% | partition 0.82%; top 1.08% on VDD, worst in the row above the partitions, with the partitions' nodes at 0.53% | `port-leaf-signoff2`, `top-signoff2` |
-| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top DRC_TOP, LVS traced clean | `port-leaf-signoff2`, `top-signoff2` |
+| Static IR drop | partition 1.2%, top 0.8% | partition 0.82%; top 1.08% on VDD and 0.63% on VSS, worst in the row above the partitions, with the partitions' nodes at 0.53% | `port-leaf-signoff2`, `top-signoff2` |
+| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 0 judged markers (406,945 of 19 rule kinds that stock blocks break too), LVS traced clean | `port-leaf-signoff2`, `top-signoff2` |
 | Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains shift through the final netlists | `make scan_flush`, `scan-top2` |
 | Control outputs after reset | none unknown | 33 of 33 known | `make reset_sim` |
 | Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` |
 | Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 11 and 16 | `top-signoff2`, `port-leaf-signoff2` |
-| Coverage (top bench) | 90% of lines and branches | passes | `top-signoff2` |
-| Mutants | 85% and 70% | partition 86.7% and 85.0%; top passes | `port-leaf-signoff2`, `top-signoff2` |
-| Power | reported, no limit | partition 28.48 mW; top TOP_POWER | `port-leaf-signoff2`, `top-signoff2` |
+| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-signoff2` |
+| Mutants | 85% and 70% | partition 86.7% and 85.0%; top 93.3% and 95.0% | `port-leaf-signoff2`, `top-signoff2` |
+| Power | reported, no limit | partition 28.48 mW; top 180.2 mW with its six partitions | `port-leaf-signoff2`, `top-signoff2` |
 | Cells | plan: 22,000 a partition, 24,000 top | 25,249 a partition, 52,887 top (routed) | `port-leaf-final2`, `top-finish2` |
 
 | Closed | Open |
