@@ -22,23 +22,27 @@ to place, connect, time, power and test the block.
 ==========================
 
 Every measured figure in these notes names the run that made it, by the
-short names in the table below. The hand-off files of both levels come from
-the same databases, whose stage stamps each level's manifest lists (finish
-stamp ``20ddcedc`` for the partition, ``0a525e02`` for the top). The figures
-will be replaced by those of the closing run.
+short names in the table below, which also give the run's name in the runs
+table (``runs/runs.csv``). The figures of P-SO, T-SO, P-CT, T-CT and FT come
+from the rebuild of both levels on the leaf-ordered partition tree. The
+hand-off files and their check (HC) were not built again on those
+databases, so the figures of HC come from the databases before it.
 
 ========  ======================================================================
 Run       What it is
 ========  ======================================================================
-P-SO      sign-off of ``ecrx_port`` on its routed database, ``signoff`` 1.6d,
-          SIGNOFF PASS
-T-SO      sign-off of ``ecrx_top`` on its routed database with the partition's
-          views, ``signoff`` 1.6d, SIGNOFF FAIL (section 13)
-P-CT      ``make clock_trunk`` on the partition's final database
-T-CT      ``make top-clock-trunk`` on the top's final database
-HC        ``make handoff_check`` on the hand-off files of both levels
-FT        ``make flat_timing`` on both levels' final netlists (run record
-          *Flat timing, development runs*, section 3)
+P-SO      ``port-leaf-signoff2``: sign-off of ``ecrx_port`` on its routed
+          database, ``signoff`` 1.6d, SIGNOFF PASS
+T-SO      ``top-signoff2``: sign-off of ``ecrx_top`` on its finished database,
+          before the routed repair, with the partition's views, ``signoff``
+          1.6d, SIGNOFF FAIL (section 13)
+P-CT      ``make clock_trunk`` on ``port-leaf-final2``
+T-CT      ``make top-clock-trunk`` on ``top-finish2``
+HC        ``make handoff_check`` on the hand-off files of both levels, before
+          the rebuild
+FT        ``flat-final2``: ``make flat_timing`` on ``top-finish2`` and
+          ``port-leaf-final2`` (run record *ecrx_top closure after the first
+          sign-off*, section 4)
 ========  ======================================================================
 
 2. Hand-off files
@@ -188,12 +192,12 @@ Level          Clock   Corner  Min    Max    Mean   Skew   Run
 ``ecrx_port``  clk     SS      196.4  217.3  206.7  20.9   P-SO
 ``ecrx_port``  clk     TT      144.9  159.4  152.4  14.5   P-SO
 ``ecrx_port``  clk     FF      115.5  127.3  121.6  11.8   P-SO
-``ecrx_top``   clk     SS      348.3  480.9  380.6  132.5  T-SO
-``ecrx_top``   clk     TT      261.4  367.5  285.8  106.2  T-SO
-``ecrx_top``   clk     FF      212.5  304.6  232.8  92.1   T-SO
-``ecrx_top``   pclk    SS      126.3  146.4  130.0  20.1   T-SO
-``ecrx_top``   pclk    TT      94.5   114.3  98.2   19.9   T-SO
-``ecrx_top``   pclk    FF      76.6   96.6   80.4   20.0   T-SO
+``ecrx_top``   clk     SS      397.8  526.6  432.5  128.8  T-SO
+``ecrx_top``   clk     TT      299.6  402.5  325.1  102.9  T-SO
+``ecrx_top``   clk     FF      243.4  332.9  264.2  89.5   T-SO
+``ecrx_top``   pclk    SS      129.5  149.9  133.1  20.4   T-SO
+``ecrx_top``   pclk    TT      97.3   116.8  100.7  19.5   T-SO
+``ecrx_top``   pclk    FF      79.3   98.6   82.6   19.4   T-SO
 =============  ======  ======  =====  =====  =====  =====  =====
 
 The clock trunk reports give the rise arrival at the sinks of ``clk``
@@ -204,8 +208,8 @@ Level          Corner  Min    Max    Skew   Run
 =============  ======  =====  =====  =====  =====
 ``ecrx_port``  SS      188.5  222.4  33.9   P-CT
 ``ecrx_port``  FF      107.7  125.4  17.7   P-CT
-``ecrx_top``   SS      339.2  480.3  141.1  T-CT
-``ecrx_top``   FF      201.8  296.3  94.5   T-CT
+``ecrx_top``   SS      388.3  533.5  145.2  T-CT
+``ecrx_top``   FF      231.8  313.5  81.7   T-CT
 =============  ======  =====  =====  =====  =====
 
 The top's registers in these tables are its own. A register inside a
@@ -262,19 +266,19 @@ drop analysis.
 =======================  ===========================  ===========================
 Quantity                 ``ecrx_port``                ``ecrx_top``
 =======================  ===========================  ===========================
-Supply pins              M6, 19 straps a net, 0.288   M9, 30 straps a net, 1.6 um
-                         um wide at 5.4 um pitch      wide
-Grid layers              M1, M2, M5, M6               M7 onto the partitions'
-                                                      M6, M8, M9
-Power                    28.48 mW (P-SO)              179.3 mW with the six
+Supply pins              M6, 19 straps a net, 0.288   M9, 60 straps a net, 1.6 um
+                         um wide at 5.4 um pitch      wide at 10.8 um pitch
+Grid layers              M1, M2, M5, M6               M1, M2, M5 to M9, with M7
+                                                      onto the partitions' M6
+Power                    28.48 mW (P-SO)              180.2 mW with the six
                                                       partitions (T-SO)
-Current at 0.70 V        40.7 mA                      256.2 mA
+Current at 0.70 V        40.7 mA                      257.4 mA
 Share of the 2% drop     1.2%                         0.8%
-Drop on VDD              0.81% (P-SO)                 1.54% (T-SO)
-Drop on VSS              0.82% (P-SO)                 1.42% (T-SO)
+Drop on VDD              0.81% (P-SO)                 1.08% (T-SO)
+Drop on VSS              0.82% (P-SO)                 0.63% (T-SO)
 =======================  ===========================  ===========================
 
-The top's figures hold the six partitions at 28.34 mW each, so the top's
+The top's figures hold the six partitions at 28.48 mW each, so the top's
 own cells take 9.3 mW (13.3 mA). The static drop limit of 2% per rail is
 shared out between the levels because their drops add. The partition's
 analysis feeds its supplies at the 152 points where the top's M7 straps
