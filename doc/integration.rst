@@ -360,11 +360,11 @@ output has a budget of 6 ns of the 10 ns period, and ``scan_en`` is held at
 1 by case analysis, so its own timing is not checked there. Capture is not
 timed as a mode of its own.
 
-Flat timing of the top with its partitions (FT) finds that ``scan_en`` does
-not reach the partitions' scan flops within its budget. At SS, 8,473 pins
-miss by up to 1,063 ps with 6 ns of input delay. Until the scan-enable trees
-are rebuilt, ``scan_en`` must settle within 4.93 ns of the shift clock's
-mean arrival, or the shift clock must be slower.
+``scan_en`` must settle within 6 ns of the shift clock's mean arrival at the
+top's pin. Its tree in the top reaches the partitions' pins within 1.5 ns,
+and each partition's own tree reaches its SE pins in 387.8 ps at SS
+(``port-leaf-final2``). Flat timing of both levels (FT) meets that budget
+with 2.59 ns to spare at SS.
 
 Timing ``shift`` with OpenSTA 3.1 and the kit's Liberty needs the line that
 the handed-over ``shift`` constraints carry for every clock gate,
@@ -379,11 +379,10 @@ The views assume the technology set-up of the *Kunzum-ECRX design plan*,
 section 9: OCV and aging derates on every cell and net, a wider derate on
 the SRAM, whose only view is typical, and transition limits of 60 ps on
 clocks and 110 ps on data. The partition's Liberty views are written with
-the partition's derates applied, and the top's constraints exclude the
-partition instances from the top's own derates, so each arc is derated
-once. The runs of section 1 were made before that exclusion, with the top
-derating the partitions' arcs a second time, so their figures on paths
-through a partition are pessimistic.
+the partition's derates applied, and the top's constraints set a derate of
+1.0 on the partition instances, so each arc is derated once. T-SO was timed
+so. Flat timing reads the partition's netlist, whose cells take the top's
+derates.
 
 Each Liberty view models ``func`` at one corner, with the tree's own
 latency and no source latency. For ``shift`` at the chip level, time the
@@ -455,23 +454,22 @@ The block is not signed off.
 =========================================  =====================================================
 Item                                       State
 =========================================  =====================================================
-Top hold                                   -14.0 ps at FF over 368 PHY inputs of the
-                                           partitions and -2.3 ps at TT, and in ``shift``
-                                           -92.2 ps at SS at ``scan_in[24]`` and -52.1 ps at
-                                           FF (T-SO)
-Top data slew                              10 pins over 110 ps at SS, worst 166.5 ps, and one
-                                           scan input joined to its first flop without a
-                                           buffer (T-SO)
-Top static drop                            1.54% against its 0.8% share (T-SO)
-Top RTL comparison                         90 of the decoder's registers differ or are
-                                           unmatched, while the final netlist is equivalent
-                                           to the synthesized one (T-SO)
-Clock trunk wire below the trunk layers    partition 15.05% below M5 (P-CT), top 10.24% below M6
-                                           (T-CT), against 5%
-Flat timing                                setup -8.9 ps at ``isp5_ready``, hold -19.7 ps at
-                                           FF, ``scan_en`` -1,063 ps in ``shift`` (FT)
-Derates of the partitions' arcs            the figures of these notes were timed with the top
-                                           derating them again (section 10)
+Top data slew                              one pin at 111.1 ps against 110 ps at SS on the
+                                           finished top, which the routed repair buffers (T-SO)
+Top clock slew                             62.3 ps at TT on six ``pclk`` pins of one leaf of
+                                           the stock ``pclk`` tree (T-SO)
+Top static drop                            1.08% on VDD against its 0.8% share, in the row of
+                                           cells just above the partitions (T-SO)
+Clock trunk wire below the trunk layers    top 13.45% below M6 (T-CT) against 5%; the
+                                           partition's views in these notes come from a tree
+                                           at 15.05% (P-CT), and the partition is now built
+                                           with its trunk routed first (3.40%), on which the
+                                           top has not been built
+Flat timing                                setup -5.2 ps on ``cfg_err_limit[17]`` into
+                                           ``u_port5``, hold -8.5 ps at FF on PHY inputs of
+                                           ports 3 and 5 (FT)
+Hand-off files                             not built again on the databases of P-SO and T-SO
+                                           (section 1)
 Keep-out in the top's abstract             the LEF blocks the keep-out with the rest of the
                                            outline (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)
