@@ -343,7 +343,7 @@ Chains       Flops                           Clock       Pins
                                                          ``scan_out[28]``
 ===========  ==============================  ==========  ===============
 
-All 29 chains shift through the final netlists of both levels, 36,438 scan
+All 29 chains shift through the final netlists of both levels, 36,436 scan
 flops in all (scan flush runs). Four flops of the reset synchronizers have no
 scan twin and stay out of the chains. Inside the partition the flops of one
 clock-tree leaf or clock gate follow each other along a chain, so that most
