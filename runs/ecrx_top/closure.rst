@@ -181,3 +181,30 @@ At SS the top's registers lie 397.8 to 526.6 ps and the partitions' flops
 400.7 to 443.4 ps, a skew of 128.8 ps over both, against 141.1 ps at the
 top's sinks alone in the first run. The top's registers alone spread over
 128.8 ps, so the skew that remains is the top's own tree.
+
+5. Repair on the routed top
+===========================
+
+``make top-eco`` runs four passes on the finished database, one mode and
+corner a session, each reading the parasitics of its input from a session
+of its own. The passes printed the figures below, in the flow's constraints,
+whose PHY inputs are timed 15 ps early and whose scan enable is free in
+``shift``::
+
+    eco func_SS before: setup 5.5 ps, hold 3.7 ps, hold tns 0.0 ps, slew misses 1
+    eco func_SS: 7 cells resized in place
+    eco func_SS: 62 new cells, 134 nets to route again
+    eco shift_SS before: setup 233.8 ps, hold 11.0 ps, hold tns 0.0 ps, slew misses 0
+    eco shift_SS: 0 new cells, 0 nets to route again
+    eco shift_FF before: setup 764.2 ps, hold 1.6 ps, hold tns 0.0 ps, slew misses 0
+    eco shift_FF: 139 new cells, 278 nets to route again
+    eco func_FF before: setup 174.8 ps, hold -7.2 ps, hold tns -1146.1 ps, slew misses 0
+    eco func_FF: 767 new cells, 1534 nets to route again
+
+The first try stopped in the first pass. The slew repair had resized seven
+cells that the stage had locked, and the detailed placer, which does not move
+locked cells, left them overlapping their neighbours (DPL-0033 in
+``check_placement``). Cells whose master changes are now legalised with the
+new cells. The second try reached the detailed route of the 1,946 nets and
+was killed by the kernel for memory 52 minutes in, at 24 GB, while the
+sign-off run of section 4 ran beside it. The third try ran alone.
