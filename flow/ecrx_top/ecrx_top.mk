@@ -274,7 +274,7 @@ top-eco: top-finish
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-steps
 
 top-eco-steps:
-	rm -rf $(TOP_ECO) $(TOP_FINAL) && mkdir -p $(TOP_ECO) $(TOP_FINAL)
+	rm -rf $(TOP_ECO) $(TOP_FINAL) && mkdir -p $(TOP_ECO) $(TOP_FINAL) $(TOP_BUILD)/logs/asap7/ecrx_top/eco
 	$(foreach pass,$(TOP_ECO_PASSES),\
 	  $(if $(filter $(TOP_ECO)/%,$(call eco_spef,$(pass))),$(call eco_extract,$(call eco_field,$(pass),5),$(call eco_spef,$(pass))) &&) \
 	  $(TOP_ECO_RUN) ECO_PASS=$(call eco_field,$(pass),1) \
