@@ -45,3 +45,6 @@ top-signoff2,ecrx_top,signoff,32.0,,0.2,,0,7388.5,"SIGNOFF FAIL on top-finish2 (
 top-trunk2,ecrx_top,finish,,,,,,,"clock trunk report on top-finish2: 13.45% of 6719 um below M6; insertion 388.3-533.5 ps SS, 231.8-313.5 ps FF without derates"
 flat-final2,ecrx_top,flat,-5.2,-5.2,-8.5,,,,"flat timing of top-finish2 with port-leaf-final2: func SS setup -5.2 ps (cfg_err_limit[17] to u_port5), func FF hold -8.5 ps over 121 PHY inputs, shift SS setup +2593 ps (scan enable met), shift FF hold -8.1 ps; two derate lines matched nothing"
 scan-top2,ecrx_top,flat,,,,,,,"scan flush of top-finish2 and port-leaf-final2: 29 chains, 36436 scan flops shifted through; reset_sim 33 of 33 outputs known"
+top-eco3,ecrx_top,eco,37.7,,10.0,,0,,"four passes: 62, 0, 139 and 767 new cells; detailed route of 1946 touched nets in 49.7 min on 4 threads, 0 markers; 22 untouched nets moved by the router (wire comparison FAIL); the earlier try was killed for memory beside sign-off"
+top-eco-signoff1,ecrx_top,signoff,37.7,,10.0,,,,"--only slack,electrical,clocks on top-eco3: setup and hold met in both modes at every corner, no data slew miss; clock slew 62.3 ps at TT on 6 pclk pins"
+flat-eco1,ecrx_top,flat,-1.2,-1.2,6.3,,,,"flat timing on top-eco3: not valid, the SPEF of nets that the repair created did not apply to the stage's netlist (1830 problems, 18 unconstrained endpoints)"

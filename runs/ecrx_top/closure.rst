@@ -208,3 +208,70 @@ locked cells, left them overlapping their neighbours (DPL-0033 in
 new cells. The second try reached the detailed route of the 1,946 nets and
 was killed by the kernel for memory 52 minutes in, at 24 GB, while the
 sign-off run of section 4 ran beside it. The third try ran alone.
+
+The third try ran alone and completed the detailed route in 49.7 minutes on
+4 threads with no marker after three iterations, at a peak of 25.2 GB. The
+GDS step then stopped on a missing log folder of the flow variant, after its
+merge had written the layout. The folder is now made by the stage, and the
+steps after the route (GDS, wire comparison, stage report) were run by hand
+on the stage's database in this pass, so ``make top-eco`` has not run from
+end to end.
+
+The wire comparison (``make top-eco-wires``) printed::
+
+    nets before 54081, after 55049, routed after 55029
+    untouched nets with the same wires 53270
+    untouched nets with the same shapes in another encoding 1
+    touched nets routed again 768
+    new nets 968, removed nets 0
+    nets without wires before and after 20
+    nets that lost their wires 0, new nets without wires 0
+    untouched nets whose wires changed 22
+    wire_digest: FAIL
+
+The router moved the wires of 22 nets that the repair did not touch, among
+them one scan-enable leaf net, as it moves neighbours to make room. Every
+other net kept its wires. The check fails on them, as it must.
+
+A sign-off run of the timing and electrical checks on the repaired database
+(``top-eco-signoff1``, ``--only slack,electrical,clocks``) gave the figures
+in the table below against ``top-signoff2``, in ps.
+
+=========================  ============  ================
+Figure                     top-signoff2  top-eco-signoff1
+=========================  ============  ================
+Setup WNS, func SS         32.0          37.7
+Hold WNS, func FF          0.2           10.0
+Hold WNS, shift FF         n/a           10.0
+Setup WNS, shift SS        n/a           2,944.2
+Data slew misses, SS       1             0
+Clock slew, TT             62.3          62.3
+=========================  ============  ================
+
+The clock slew of the ``pclk`` leaf is untouched by the repair, which does
+not work on clock nets.
+
+Flat timing on the repaired netlist (``flat-eco1``) read func SS setup
+-1.2 ps and hold met at both corners in both modes, but it also listed
+1,830 problems: the parasitics of nets that the repair created, such as
+``u_apb_regs/_5079__6``, were not applied, because the netlist that the
+stage writes and its SPEF name them differently, and 18 endpoints stayed
+unconstrained. Its figures are therefore not valid, and the run fails as
+it must. The names of the repair's new cells and nets need a form that both
+files share.
+
+6. Left open
+============
+
+- The ``pclk`` leaf's clock slew, which needs the leaf's loads split at the
+  synchronizers, in the tree or by a clock step in the routed repair.
+- The drop in the row above the partitions, which needs that row's rails
+  joined to the grid at a shorter pitch. The cause rests on the drop map
+  alone.
+- The top's trunk share, where the partition's trunk route ahead of the
+  signal nets has not been tried.
+- Flat timing: the setting path into ``u_port5`` and the naming of the
+  repair's nets.
+- A full sign-off run on the repaired database, and ``make top-eco`` from
+  end to end. The top has not been built on the partition with the trunk
+  route, which ``make`` now builds.
