@@ -21,15 +21,16 @@ in `doc/integration.rst`.
 
 The design is not signed off. The partition `ecrx_port` passes sign-off on
 every check in both modes (SIGNOFF PASS, run `port-leaf-signoff2`). The top
-`ecrx_top` is routed at full size on that partition's views, and its
-sign-off run on the finished database (`top-signoff2`) fails on three
-items: one data pin 1.1 ps over the slew limit, clock slew at TT on six
-`pclk` pins of one stock-tree leaf, and static IR drop in the row of cells
-just above the partitions. Setup and hold pass in both modes at every
-corner, and so do the RTL comparison, DRC and LVS. The routed repair that
-follows finishing (`make top-eco`) was run on that database, and its record
-says how far it got (`runs/ecrx_top/closure.rst`). The RTL is frozen at
-commit `69c1eca` (design plan, section 11).
+`ecrx_top` is routed at full size on that partition's views. Its full
+sign-off run on the finished database (`top-signoff2`) passed setup and
+hold in both modes at every corner, the RTL comparison, DRC and LVS, and
+failed on one data pin 1.1 ps over the slew limit, on clock slew at TT at
+six `pclk` pins of one stock-tree leaf, and on static IR drop in the row of
+cells just above the partitions. The routed repair (`make top-eco`) then
+buffered the slew pin and raised hold at FF from +0.2 to +10.0 ps, which a
+sign-off run of the timing and electrical checks on its database confirmed
+(`top-eco-signoff1`); no full sign-off run was made on it. The RTL is
+frozen at commit `69c1eca` (design plan, section 11).
 
 The figures below come from the runs named in the last column, recorded in
 `runs/runs.csv`. Both levels were built from an empty `build/` in stages
@@ -39,11 +40,11 @@ run wrote with `--record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.0 ps; top: setup met in both modes at every corner; flat: -5.2 ps on one setting path into `u_port5` | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
-| Hold at SS and FF | no negative slack | partition: +24.1 ps at SS, +6.3 ps at FF; top: +0.2 ps, met in both modes at every corner; flat: -8.5 ps at FF over 121 PHY inputs of ports 3 and 5 | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
+| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.0 ps; top: +32.0 ps, +37.7 ps after the routed repair; flat: -5.2 ps on one setting path into `u_port5` | `port-leaf-signoff2`, `top-signoff2`, `top-eco-signoff1`, `flat-final2` |
+| Hold at SS and FF | no negative slack | partition: +24.1 ps at SS, +6.3 ps at FF; top: +0.2 ps in both modes at every corner, +10.0 ps after the routed repair; flat: -8.5 ps at FF over 121 PHY inputs of ports 3 and 5 | `port-leaf-signoff2`, `top-signoff2`, `top-eco-signoff1`, `flat-final2` |
 | Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: met; flat: scan enable met with 2.59 ns to spare | `port-leaf-signoff2`, `top-signoff2`, `flat-final2` |
 | Clock slew at registers (TT) | 60 ps | partition: 58.1 ps; top: 62.3 ps on 6 `pclk` pins | `port-leaf-signoff2`, `top-signoff2` |
-| Data slew | 110 ps | partition: no violation; top: 1 pin at 111.1 ps at SS | `port-leaf-signoff2`, `top-signoff2` |
+| Data slew | 110 ps | partition: no violation; top: 1 pin at 111.1 ps at SS, none after the routed repair | `port-leaf-signoff2`, `top-signoff2`, `top-eco-signoff1` |
 | Clock trunk wire below M5 (partition) | at most 5% | 15.05% on the signed-off tree; 3.40% with the trunk routed ahead of the nets, now in the flow | `make clock_trunk` on `port-leaf-final2` and `port-trunk3-final2` |
 | Clock trunk wire below M6 (top) | at most 5% | 13.45%, not met; skew 145.2 ps at SS at the top's sinks | `make top-clock-trunk` on `top-finish2` |
 | SLVT share | at most 32% | partition 16.5%, top 31.8% at placement | `make slvt`, `top-place5` |
@@ -64,7 +65,7 @@ run wrote with `--record`.
 
 | Closed | Open |
 |---|---|
-| partition sign-off; top setup and hold in both modes; top RTL comparison; top DRC and LVS; derates applied once; scan-enable budget in flat timing; partition trunk share (with the trunk route, not yet under the top) | top data slew (1 pin) and clock slew (6 `pclk` pins); top static IR drop; top clock trunk share; flat timing setup and hold; the routed repair's run to the end; hand-off views and release 1.0 on the closing databases |
+| partition sign-off; top setup and hold in both modes; top data slew after the routed repair; top RTL comparison; top DRC and LVS; derates applied once; scan-enable budget in flat timing; partition trunk share (with the trunk route, not yet under the top) | top clock slew (6 `pclk` pins); top static IR drop; top clock trunk share; flat timing; the routed repair's wire comparison and its run from end to end; a full sign-off run on the repaired top; hand-off views and release 1.0 on the closing databases |
 
 ## Tools
 
@@ -106,12 +107,11 @@ Each open target stands in `signoff/pending` with its figure.
 
 | Item | State |
 |---|---|
-| Top data slew | 1 pin at 111.1 ps at SS on the finished top; the routed repair's slew pass buffers it |
-| Top clock slew | 62.3 ps at TT on 6 `pclk` pins: one leaf of the stock `pclk` tree (`clkbuf_4_10__f_pclk`) spans 67 um to the port-hold synchronizers |
+| Top clock slew | 62.3 ps at TT on 6 `pclk` pins: one leaf of the stock `pclk` tree (`clkbuf_4_10__f_pclk`) reaches the port-hold synchronizers 65 um away |
 | Top static IR drop | 1.08% on VDD against 0.8%; every node over 0.8% lies in the row at y = 110.97 um just above the partitions, while the partitions' nodes read 0.53% |
 | Top clock spine below M6 | 13.45% against 5%; the partition's trunk route ahead of the nets is not yet tried at the top |
-| Flat timing | setup -5.2 ps on `cfg_err_limit[17]` into `u_port5`; hold -8.5 ps at FF over 121 PHY inputs of ports 3 and 5, and -8.1 ps in `shift` (`runs/ecrx_top/closure.rst`) |
-| Routed repair | its four passes ran; the detailed route of the changed nets was killed once for memory while sign-off ran beside it (`runs/ecrx_top/closure.rst`) |
+| Flat timing | setup -5.2 ps on `cfg_err_limit[17]` into `u_port5`, hold -8.5 ps at FF over 121 PHY inputs before the routed repair; the run on the repaired netlist is not valid, since the repair's new nets carry names that its netlist and SPEF do not share |
+| Routed repair | its route kept the wires of every untouched net but 22, so its wire comparison fails and `make top-eco` stops there; its last steps ran by hand in this pass |
 | Hand-off and release 1.0 | the views, the manifest and the view check were not rebuilt on the closing databases, and no release was marked |
-| Partition rebuilt with the trunk route | the partition in `make` now routes its trunk first (3.40%, SIGNOFF PASS on `port-trunk3-signoff1`); the top has not been built on that partition's views |
+| Partition with the trunk route | `make` now builds the partition with its trunk routed first (3.40%, SIGNOFF PASS on `port-trunk3-signoff1`); the top has not been built on its views |
 | ISP read-out rate | 534 cycles a group rather than 239 (design review D1) |
