@@ -32,6 +32,11 @@ sign-off run of the timing and electrical checks on its database confirmed
 (`top-eco-signoff1`); no full sign-off run was made on it. The RTL is
 frozen at commit `69c1eca` (design plan, section 11).
 
+The run records of this pass are `runs/ecrx_port/clock_trial.rst` (the
+partition's leaf-ordered tree and its sign-off), `runs/ecrx_port/clock_trunk_attempt3.rst`
+(the partition's trunk routed ahead of the nets) and `runs/ecrx_top/closure.rst`
+(the top's rebuild, sign-off and routed repair).
+
 The figures below come from the runs named in the last column, recorded in
 `runs/runs.csv`. Both levels were built from an empty `build/` in stages
 on the flow inputs of commit `a732923`, the partition first and the top on
