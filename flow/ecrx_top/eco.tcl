@@ -219,10 +219,14 @@ foreach obstruction [$block getObstructions] {
 }
 write_def $::env(ECO_DEF)
 
+# Fill, decap, taps and antenna cells carry no logic. Tie cells are CORE_TIEHIGH
+# and CORE_TIELOW, and stay: the repaired top's first netlist lost its 167,
+# and flat timing then found no instance for their parasitics.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if { [string match CORE_* [$master getType]] && [$master getType] ne "CORE" } {
+    set type [$master getType]
+    if {[string match CORE_* $type] && $type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
       lappend physical [$master getName]
     }
   }

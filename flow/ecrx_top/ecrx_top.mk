@@ -286,15 +286,17 @@ top-eco-steps:
 	  > $(TOP_ECO)/$(call eco_field,$(pass),1).log 2>&1 &&) true
 	$(call eco_extract,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef)
 	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ADDITIONAL_GDS=$(abspath $(TOP_VIEWS))/ecrx_port.gds do-gds
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-wires top-report REPORT=eco \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report REPORT=eco \
 	  REPORT_MODES="func shift flow_shift" REPORT_ODB=$(TOP_FINAL)/6_final.odb REPORT_PARASITICS="spef $(TOP_FINAL)/6_final.spef"
 	@grep -h "^eco " $(TOP_ECO)/*.log
 
-# Wires of every net that the repair did not touch, against the finished top
+# Wires of every net that the repair did not touch, against the finished top.
+# It is a check of its own, which make signoff runs and whose miss fails it;
+# the hand-off and sign-off of the repaired top do not wait for it.
 TOP_ECO_DIGEST = $(OPENROAD) -python -no_splash -exit scripts/wire_digest.py digest
 
 .PHONY: top-eco-wires
-top-eco-wires:
+top-eco-wires: top-eco
 	$(TOP_ECO_DIGEST) --odb $(TOP_RESULTS)/6_final.odb --out $(TOP_ECO)/wires_before.tsv
 	$(TOP_ECO_DIGEST) --odb $(TOP_FINAL)/6_final.odb --out $(TOP_ECO)/wires_after.tsv
 	$(PYTHON) scripts/wire_digest.py compare --before $(TOP_ECO)/wires_before.tsv \
@@ -371,8 +373,8 @@ top-signoff: top-handoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff_port clock_trunk check_floorplan scan_flush; \
 	port=$$?; \
-	$(MAKE) --no-print-directory -k top-signoff top-clock-trunk check_top_floorplan slvt reset_sim \
-	  scan_flush_top flat_timing && exit $$port
+	$(MAKE) --no-print-directory -k top-signoff top-eco-wires top-clock-trunk check_top_floorplan slvt \
+	  reset_sim scan_flush_top flat_timing && exit $$port
 
 # Routed layout picture for the run records
 .PHONY: top-route-picture

@@ -43,6 +43,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partitions
 # ==============================================================================
 
+# The rows stop 1.08 um from a partition's north and south edges. With a grid
+# halo as wide, the M5 straps began 0.35 um beyond the first row's VDD rail, so
+# that rail had no via along a partition's width, and every node over the
+# share in top-signoff2 (VDD 1.08%) lay on it. A halo of 0.54 um there takes
+# the straps over that rail, and over the last rail of the strip below.
 define_pdn_grid -macro -cells ecrx_port -name partitions -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
