@@ -206,12 +206,18 @@ views: finish
 	@$(STAGE) views --stamp $(PORT_BUILD)/views.stamp \
 	  --inputs $(PORT_BUILD)/finish.stamp flow/stage.py flow/ecrx_port/views.tcl flow/ecrx_port/abstract.tcl \
 	           constraints/ecrx_port_views.sdc constraints/ecrx_port_func.sdc \
-	  --outputs $(PORT_VIEW_FILES) --text '$(PORT_TOOLS)' \
+	  --outputs $(PORT_VIEW_FILES) --text '$(PORT_TOOLS) $(PORT_VIEW_SLEW_SS) $(PORT_VIEW_SLEW_TT) $(PORT_VIEW_SLEW_FF)' \
 	  -- $(MAKE) --no-print-directory port-views-steps
+
+# Input transition at which each corner's view is written (views.tcl): setup
+# binds at SS, and hold needs most at an ideal input
+PORT_VIEW_SLEW_SS = 60
+PORT_VIEW_SLEW_TT =
+PORT_VIEW_SLEW_FF =
 
 port-views-steps:
 	rm -rf $(PORT_VIEWS) && mkdir -p $(PORT_VIEWS)
-	$(foreach corner,SS TT FF,CORNER=$(corner) CORNER_LIBS="$(TECH_LIB_$(corner))" \
+	$(foreach corner,SS TT FF,CORNER=$(corner) CORNER_LIBS="$(TECH_LIB_$(corner))" VIEW_INPUT_SLEW=$(PORT_VIEW_SLEW_$(corner)) \
 	  FINAL_ODB=$(PORT_RESULTS)/6_final.odb FINAL_SPEF=$(PORT_RESULTS)/6_final.spef \
 	  VIEW_SDC=constraints/ecrx_port_views.sdc VIEW_CELL=ecrx_port VIEW_LIB=$(PORT_VIEWS)/ecrx_port_$(corner).lib \
 	  $(OPENROAD) -no_splash -threads 3 -exit flow/ecrx_port/views.tcl > $(PORT_VIEWS)/$(corner).log 2>&1 &&) true
