@@ -385,7 +385,12 @@ so. Flat timing reads the partition's netlist, whose cells take the top's
 derates.
 
 Each Liberty view models ``func`` at one corner, with the tree's own
-latency and no source latency. For ``shift`` at the chip level, time the
+latency and no source latency. Its setup and hold values are scalars, taken
+at one input transition: the partition's SS view at 60 ps on every data
+input, its TT and FF views at an ideal input. Setup into the partition is
+therefore not optimistic for inputs driven at up to 60 ps at SS, and hold is
+not optimistic at FF for any drive. Written at an ideal input, the SS view
+had read 16 to 20 ps less setup need on every input. For ``shift`` at the chip level, time the
 netlist with its SPEF and ``LEVEL_shift.sdc``. Sign-off judged the
 partition's views (run T-SO reads them) but not the top's.
 

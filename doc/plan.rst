@@ -357,6 +357,14 @@ only the partition can derate its internal clock and data paths apart. The
 top's constraints derate every cell and net of the top and set a factor of
 1.0 on the partition instances.
 
+A timing view gives each input one setup and one hold value, taken at one
+input transition. The partition's slow view is written at 60 ps on every
+data input, where setup binds, and its typical and fast views at an ideal
+input, where the hold need is highest. Written at an ideal input, the slow
+view read 16 to 20 ps less setup need on every input than at 60 ps, while
+the top's sign-off run top-signoff2 drove ``u_port5/cfg_err_limit[2]`` at
+61.5 ps.
+
 9. Technology set-up
 ====================
 

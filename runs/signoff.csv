@@ -6,13 +6,13 @@ ecrx_port,core_area_um2,9431.92
 ecrx_port,die_area_um2,9856.37
 ecrx_port,excepted_endpoints,0
 ecrx_port,exceptions,4
-ecrx_port,hold_slack_ns,0.006315
+ecrx_port,hold_slack_ns,0.006288
 ecrx_port,period_ns,0.9645
-ecrx_port,power_mw,28.4778
-ecrx_port,setup_slack_ns,0.027973
+ecrx_port,power_mw,28.47
+ecrx_port,setup_slack_ns,0.028846
 ecrx_port,synth_cells,23033
 ecrx_port,timed_endpoints,20402
-ecrx_port,wire_length_um,106325
+ecrx_port,wire_length_um,106061
 ecrx_top,bench_cycles,21055
 ecrx_top,bench_decode_interval,64
 ecrx_top,cell_area_um2,7388.53

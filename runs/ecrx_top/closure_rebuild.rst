@@ -1,0 +1,80 @@
+.. ----------------------------------------------------------------------------
+.. closure_rebuild.rst    Run record: the top rebuilt on the trunk-routed partition
+.. ----------------------------------------------------------------------------
+
+=====================================================
+ecrx_top rebuilt on the partition with its trunk route
+=====================================================
+
+This record follows the run record "ecrx_top closure after the first
+sign-off", whose section 6 lists what was left open. Every change below
+answers a miss of that record at the cause that its reports gave, and all of
+them went into one rebuild of the partition from its clock tree and of the
+top from synthesis.
+
+1. Causes and changes
+=====================
+
+Clock slew of ``pclk`` (ecrx_top:clocks, 62.3 ps at TT against 60 ps)
+  The database of top-finish2 shows the stock TritonCTS leaf
+  ``clkbuf_4_10__f_pclk`` (BUFx24, at x = 68 um) driving 13 flops, seven of
+  them between 75 and 84 um away: the first flops of the port-hold
+  synchronizers, which placement draws to the partitions' pins at x = 131 to
+  134 um. ``cts_post.tcl`` now moves every flop or clock gate further than
+  30 um from the stock buffer that drives it to a chain of BUFx6f buffers at
+  most 45 um apart, ending at their centre, before the constraints are read
+  and timing is repaired. On the database of top-cts4 the step found that one
+  leaf only, and gave it two buffers over 80.3 um.
+
+Static drop on VDD (ecrx_top:ir, 1.08% against the 0.8% share)
+  Every node over the share in top-signoff2 lay in the row at y = 110.97 um,
+  the first above the partitions. The grid of top-finish2 shows why: the
+  partitions' grid halo of 1.08 um equals the row halo, and pdngen started
+  the VDD straps on M5 at y = 111.32 um, above that row's VDD rail at
+  110.97 um, so the rail had no via over the width of a partition and was fed
+  only from the channels. The same held for the VDD rail at 6.21 um under
+  the partitions. A halo of 0.54 um on the partitions' north and south edges
+  was tried on the tap-cell database of that run: the VDD straps then start
+  at 110.947 um and end at 6.233 um, and the via stacks from M2 to M5 appear
+  on both rails. The east and west halos stay at 1.08 um.
+
+Flat timing on the repaired netlist (flat-eco1, not valid)
+  The repair stage wrote its netlist without every cell of a ``CORE_*``
+  class other than ``CORE``, which took out the 167 tie cells
+  (``CORE_TIEHIGH`` and ``CORE_TIELOW``) along with fill and taps. Their
+  parasitics in the SPEF then named instances and nets that the netlist no
+  longer held (456 warnings a corner). The stage now keeps tie cells.
+
+Flat setup into the partitions (flat-final2, -5.2 ps on ``cfg_err_limit[17]``)
+  The top's sign-off read +39.5 ps on the same path through the partition's
+  view, whose setup value for ``cfg_err_limit[2]`` is -53.7 ps. The view
+  gives each input a scalar setup and hold value, taken at the input
+  transition of the views' constraints, which set none, while the top drives
+  that pin at 61.5 ps through two hold buffers inside the partition. The slow
+  view is now written at a 60 ps input transition: every input's setup value
+  rises by 15.6 to 20.1 ps (``cfg_err_limit[2]``: -30.8 ps), so the top is
+  repaired against it. That accounts for about 20 of the 45 ps between the
+  view and flat timing on this path; the rest is not explained by this
+  record. The fast and typical views keep an ideal input, at which the hold
+  need is highest.
+
+Repair's wire comparison (eco_wires)
+  The comparison ran inside ``make top-eco`` and stopped it, so
+  ``make signoff`` never reached the top's hand-off and sign-off. It is now
+  a check of its own, ``make top-eco-wires``, which ``make signoff`` runs
+  beside the sign-off and whose miss still fails that target. The router's
+  moves of untouched nets are not fixed by this.
+
+2. Trunk route of the top's spine, second attempt (top-trunk-trial1)
+====================================================================
+
+The partition's trunk route (``flow/ecrx_port/trunk_route.py``) was tried
+on a copy of the global-routed top of top-grt4, with M2 to M5 closed outside
+the pin windows, M2 to M7 open to the router and four threads: 179 trunk
+nets, 1,018 pin windows (222 widened past M5 straps) and 4,153 obstructions
+on each closed layer. The router's first iteration took 13.3 minutes and
+left 1,482 violations, most of them shorts and spacing on M5 and M6 at the
+windows; the second had not ended after a further 12 minutes, and the run
+was stopped. At that pace it does not fit a rebuild, so the top is rebuilt
+without it and the trunk share stays open (the first attempt being the
+stock route, 13.45% below M6).
