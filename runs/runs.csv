@@ -48,3 +48,12 @@ scan-top2,ecrx_top,flat,,,,,,,"scan flush of top-finish2 and port-leaf-final2: 2
 top-eco3,ecrx_top,eco,37.7,,10.0,,0,,"four passes: 62, 0, 139 and 767 new cells; detailed route of 1946 touched nets in 49.7 min on 4 threads, 0 markers; 22 untouched nets moved by the router (wire comparison FAIL); the earlier try was killed for memory beside sign-off"
 top-eco-signoff1,ecrx_top,signoff,37.7,,10.0,,,,"--only slack,electrical,clocks on top-eco3: setup and hold met in both modes at every corner, no data slew miss; clock slew 62.3 ps at TT on 6 pclk pins"
 flat-eco1,ecrx_top,flat,-1.2,-1.2,6.3,,,,"flat timing on top-eco3: not valid, the SPEF of nets that the repair created did not apply to the stage's netlist (1830 problems, 18 unconstrained endpoints)"
+port-final3,ecrx_port,finish,28.8,0.0,6.3,0,0,3730.6,"make views from the clock tree on with the trunk route in the flow, 4 threads: 25249 cells, the same area as port-trunk3-final2; trunk below M5 3.40% (make clock_trunk), skew 34.6 ps SS and 19.0 ps FF; check_floorplan met"
+port-signoff3,ecrx_port,signoff,28.8,,6.3,,0,,"full sign-off of port-final3: SIGNOFF PASS, 28 passed; IR 0.82%, clock slew 56.8 ps at TT, 28.47 mW"
+top-trunk-trial1,ecrx_top,grt,,,,,,,"trunk_route.py on a copy of top-grt4 with M2-M5 closed outside 1018 pin windows: first router iteration 13.3 min with 1482 violations, second not done after 12 more min; stopped, not in the flow"
+top-place6,ecrx_top,place,0.0,0.0,-20.7,,,,"rebuild on port-final3's views (slow view at a 60 ps input transition) with the new grid halo: SLVT 31.8%, 2 slew misses"
+top-cts5,ecrx_top,cts,-27.0,-69.6,-17.1,,,7171.1,"far pclk loads moved to buffer chains on 2 stock leaves; 2 delay stages, estimate +31.4 ps SS and +14.6 ps FF; 3163 hold buffers in func, 12 in shift; SS setup misses at u_port2 and u_port5 isp_ready, 18 slew misses at SS before global routing"
+top-grt5,ecrx_top,grt,-31.6,-44.0,11.7,0,,,"no overflow (5.35% usage); 471 slew buffers, 2218 hold buffers; SS setup -31.6 ps at u_port2/isp_ready and -12.4 ps at u_port5/isp_ready, five repeaters over 107 um from the north ports, all else met; FF hold 11.7 ps; 52810 cells"
+top-route3,ecrx_top,route,,,,,0,,"18.3 min on 12 threads; 0 violations at the end; 327955 um"
+top-finish3,ecrx_top,finish,21.7,0.0,-0.5,,,7388.0,"extracted: SS setup 21.7 ps, SS hold 3.4 ps, FF hold -0.5 ps at one scan input, one data pin 0.8 ps over the slew limit at SS; highest register clock transition at TT 49.0 ps (own STA script, 62.3 ps on top-eco3); 52810 cells"
+top-eco4,ecrx_top,eco,23.1,,10.0,,0,,"make top-eco end to end, 46 min: four passes with 47, 0, 109 and 459 new cells; detailed route of 1232 touched nets, 32 min on 4 threads, 0 violations; SS setup 23.1 ps, SS hold 15.9 ps, FF hold 10.0 ps, no slew miss"

@@ -78,3 +78,56 @@ windows; the second had not ended after a further 12 minutes, and the run
 was stopped. At that pace it does not fit a rebuild, so the top is rebuilt
 without it and the trunk share stays open (the first attempt being the
 stock route, 13.45% below M6).
+
+3. Rebuild
+==========
+
+The partition was rebuilt from its clock tree by ``make views`` (the
+stage of its flow that had changed was the four-thread setting of the
+merged trunk route), and the top from synthesis by ``make top-eco``, all
+stages on the thread counts that the makefiles fix.
+
+Partition (port-final3, port-signoff3)
+  25,249 cells and 3,730.6 um2 of cell area, as in port-trunk3-final2. Trunk
+  wire below M5 3.40% (limit 5%), skew 34.6 ps at SS and 19.0 ps at FF.
+  ``signoff run signoff/ecrx_port.toml``: SIGNOFF PASS, 28 checks passed,
+  setup +28.8 ps at SS, hold +6.3 ps at FF, clock slew 56.8 ps at TT, static
+  drop 0.82%, 28.47 mW.
+
+Top, stage by stage (figures of the flow's stage reports, one corner a
+session, with the sign-off constraints):
+
+==============  ===========  ==========  ==========  ===========  ========
+Stage           SS setup ps  SS hold ps  FF hold ps  Slew misses  Cells
+==============  ===========  ==========  ==========  ===========  ========
+top-cts5        -27.0        10.6        -17.1       18           50,120
+top-grt5        -31.6        14.3        11.7        0            52,810
+top-finish3     21.7         3.4         -0.5        1            52,810
+==============  ===========  ==========  ==========  ===========  ========
+
+At the clock tree and at global routing the only setup misses were the
+``isp_ready`` inputs of ``u_port2`` and ``u_port5``: five repeaters over
+the 107 um from the north ports down to the partitions, on the placement
+and global-route estimates, against a view that now asks 15.6 ps more. The
+flow's constraints time those inputs 60 ps tighter still (``-max 540``),
+so repair at global routing stopped at -91.3 ps on them. After extraction
+the worst SS setup is +21.7 ps. Global routing had no overflow (5.35%
+usage) and the detailed route ended with no violation in 18.3 minutes on
+12 threads, 327,955 um of wire.
+
+A repair step for setup in the routed repair, with buffer removal allowed,
+was tried on a copy of the repaired database of the earlier pass with the
+new views and the flow's constraints: it found the two ``isp_ready``
+endpoints at -11.7 ps and made no move, with or without the cells locked.
+On the sign-off constraints the same database read +48.3 ps and +57.5 ps
+on them. The step was not kept.
+
+The far-load step moved 2 loads of ``clkbuf_4_2__f_pclk`` (78.2 um) and 5 of
+``clkbuf_4_10__f_pclk`` (81.0 um) to chains of two buffers each. On the
+finished top, timed at TT with its SPEF and the sign-off constraints, the
+highest clock transition at any register is 49.0 ps, where the same
+script read 62.3 ps on the repaired database of the earlier pass.
+
+The VDD rails at y = 110.97 um and 6.21 um have 18 via stacks from M4 to
+M5 over ``u_port0``'s width on the finished top, as the rails around them
+do.
