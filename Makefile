@@ -240,9 +240,16 @@ PORT_TRUNK = $(OPENROAD) -python -no_splash -exit scripts/clock_trunk_report.py 
 clock_trunk: finish
 	@$(MAKE) --no-print-directory port-clock-trunk
 
+# One corner a run, the fast corner's row then joined to the slow corner's report
+TRUNK_JOIN = awk 'FNR == NR { if ($$1 == "FF") row = $$0; next } { print } $$1 == "SS" { print row }'
+
 port-clock-trunk:
 	$(PORT_TRUNK) --limits flow/ecrx_port/clock_trunk.toml \
-	  --corner SS "$(TECH_LIB_SS)" --corner FF "$(TECH_LIB_FF)" --out $(PORT_BUILD)/clock_trunk.txt
+	  --corner SS "$(TECH_LIB_SS)" --out $(PORT_BUILD)/clock_trunk_SS.txt > /dev/null; slow=$$?; \
+	$(PORT_TRUNK) --limits flow/ecrx_port/clock_trunk.toml \
+	  --corner FF "$(TECH_LIB_FF)" --out $(PORT_BUILD)/clock_trunk_FF.txt > /dev/null; fast=$$?; \
+	$(TRUNK_JOIN) $(PORT_BUILD)/clock_trunk_FF.txt $(PORT_BUILD)/clock_trunk_SS.txt > $(PORT_BUILD)/clock_trunk.txt; \
+	cat $(PORT_BUILD)/clock_trunk.txt; test $$slow -eq 0 -a $$fast -eq 0
 
 # The report must reject the partition's trunk held to the top's layers
 test_clock_trunk: finish

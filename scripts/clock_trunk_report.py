@@ -138,6 +138,11 @@ def main():
                         help="corner name and its Liberty files, space separated")
     parser.add_argument("--out", type=Path)
     args = parser.parse_args()
+    # With the fast and slow corners in one session, the fast corner's
+    # insertion read 231.9 ps at the top where a session of its own read
+    # 128.9 ps, so each corner is timed in a run of its own
+    if len(args.corner) != 1:
+        sys.exit("clock_trunk: give one --corner a run, since corners in one session mix their latencies")
 
     limits = tomllib.loads(args.limits.read_text())
     for key in ("level", "clock", "trunk_layers", "max_below_pct"):

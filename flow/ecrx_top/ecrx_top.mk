@@ -352,12 +352,17 @@ top-handoff-steps:
 
 # Clock spine wire by layer, skew and insertion at SS and FF
 .PHONY: top-clock-trunk
+TOP_TRUNK = $(OPENROAD) -python -no_splash -exit scripts/clock_trunk_report.py \
+            --odb $(TOP_FINAL)/6_final.odb --spef $(TOP_FINAL)/6_final.spef --sdc constraints/ecrx_top_func.sdc \
+            --limits flow/ecrx_top/clock_trunk.toml
+
 top-clock-trunk: top-eco
-	$(OPENROAD) -python -no_splash -exit scripts/clock_trunk_report.py \
-	  --odb $(TOP_FINAL)/6_final.odb --spef $(TOP_FINAL)/6_final.spef --sdc constraints/ecrx_top_func.sdc \
-	  --limits flow/ecrx_top/clock_trunk.toml \
-	  --corner SS "$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" \
-	  --corner FF "$(TECH_LIB_FF) $(TOP_VIEWS)/ecrx_port_FF.lib" --out $(TOP_BUILD)/clock_trunk.txt
+	$(TOP_TRUNK) --corner SS "$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" \
+	  --out $(TOP_BUILD)/clock_trunk_SS.txt > /dev/null; slow=$$?; \
+	$(TOP_TRUNK) --corner FF "$(TECH_LIB_FF) $(TOP_VIEWS)/ecrx_port_FF.lib" \
+	  --out $(TOP_BUILD)/clock_trunk_FF.txt > /dev/null; fast=$$?; \
+	$(TRUNK_JOIN) $(TOP_BUILD)/clock_trunk_FF.txt $(TOP_BUILD)/clock_trunk_SS.txt > $(TOP_BUILD)/clock_trunk.txt; \
+	cat $(TOP_BUILD)/clock_trunk.txt; test $$slow -eq 0 -a $$fast -eq 0
 
 # ==============================================================================
 # Sign-off of both levels
