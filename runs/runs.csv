@@ -57,3 +57,7 @@ top-grt5,ecrx_top,grt,-31.6,-44.0,11.7,0,,,"no overflow (5.35% usage); 471 slew 
 top-route3,ecrx_top,route,,,,,0,,"18.3 min on 12 threads; 0 violations at the end; 327955 um"
 top-finish3,ecrx_top,finish,21.7,0.0,-0.5,,,7388.0,"extracted: SS setup 21.7 ps, SS hold 3.4 ps, FF hold -0.5 ps at one scan input, one data pin 0.8 ps over the slew limit at SS; highest register clock transition at TT 49.0 ps (own STA script, 62.3 ps on top-eco3); 52810 cells"
 top-eco4,ecrx_top,eco,23.1,,10.0,,0,,"make top-eco end to end, 46 min: four passes with 47, 0, 109 and 459 new cells; detailed route of 1232 touched nets, 32 min on 4 threads, 0 violations; SS setup 23.1 ps, SS hold 15.9 ps, FF hold 10.0 ps, no slew miss"
+make-signoff1,both,signoff,,,,,,,"make signoff on the built tree of port-final3 and top-eco4, 47.3 min: ecrx_port SIGNOFF PASS; ecrx_top SIGNOFF FAIL only on the pending rows of clocks and ir, which the command asked to remove (top-signoff3); wire comparison FAIL (15 untouched nets moved); top trunk below M6 15.12% FAIL; partition trunk 3.40% pass; floorplan checks met; SLVT 18.8% and 27.7%; reset_sim 33 of 33; scan flush 4 and 29 chains; flat timing PASS"
+top-signoff3,ecrx_top,signoff,23.1,,10.0,,0,,"full sign-off of top-eco4 within make-signoff1: 27 passed, clocks and ir failed only on their stale pending rows; clock slew 49.0 ps at TT, static drop 0.63%, 180.1 mW, clock skew 113.5 ps"
+flat-eco2,ecrx_top,flat,15.7,0.0,6.3,,,,"flat timing of top-eco4 with port-final3, within make-signoff1: PASS; func SS setup 15.7 ps, func FF hold 6.3 ps, shift SS setup 2575.7 ps, shift FF hold 6.3 ps; no SPEF warning; 29 excepted endpoints, none unconstrained"
+top-signoff4,ecrx_top,signoff,23.1,,10.0,,0,,"make top-signoff on top-eco4 after the clocks and ir rows were removed, 25.3 min on 12 jobs: SIGNOFF PASS, 29 passed; setup +23.1 ps at SS, hold +10.0 ps at FF, clock slew 49.0 ps at TT, static drop 0.53% VDD and 0.63% VSS, 180.1 mW, clock skew 113.5 ps, 0 judged DRC markers"
