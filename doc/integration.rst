@@ -23,26 +23,25 @@ to place, connect, time, power and test the block.
 
 Every measured figure in these notes names the run that made it, by the
 short names in the table below, which also give the run's name in the runs
-table (``runs/runs.csv``). The figures of P-SO, T-SO, P-CT, T-CT and FT come
-from the rebuild of both levels on the leaf-ordered partition tree. The
-hand-off files and their check (HC) were not built again on those
-databases, so the figures of HC come from the databases before it.
+table (``runs/runs.csv``). Every figure comes from the rebuild of both
+levels on the partition with its trunk route (``port-final3``) and the
+top's routed repair (``top-eco4``), in one build (run record *ecrx_top
+rebuilt on the partition with its trunk route*).
 
 ========  ======================================================================
 Run       What it is
 ========  ======================================================================
-P-SO      ``port-leaf-signoff2``: sign-off of ``ecrx_port`` on its routed
-          database, ``signoff`` 1.6d, SIGNOFF PASS
-T-SO      ``top-signoff2``: sign-off of ``ecrx_top`` on its finished database,
-          before the routed repair, with the partition's views, ``signoff``
-          1.6d, SIGNOFF FAIL (section 13)
-P-CT      ``make clock_trunk`` on ``port-leaf-final2``
-T-CT      ``make top-clock-trunk`` on ``top-finish2``
-HC        ``make handoff_check`` on the hand-off files of both levels, before
-          the rebuild
-FT        ``flat-final2``: ``make flat_timing`` on ``top-finish2`` and
-          ``port-leaf-final2`` (run record *ecrx_top closure after the first
-          sign-off*, section 4)
+P-SO      ``port-signoff3``: sign-off of ``ecrx_port`` on its routed
+          database ``port-final3``, ``signoff`` 1.6d, SIGNOFF PASS
+T-SO      ``top-signoff4``: sign-off of ``ecrx_top`` on its routed repair
+          ``top-eco4``, with the partition's views, ``signoff`` 1.6d,
+          SIGNOFF PASS
+P-CT      ``make clock_trunk`` on ``port-final3``
+T-CT      ``make top-clock-trunk`` on ``top-eco4``
+HC        ``make handoff_check`` on the hand-off files of ``port-final3``
+          and ``top-eco4``, against P-SO and T-SO
+FT        ``flat-eco2``: ``make flat_timing`` on ``top-eco4`` and
+          ``port-final3``
 ========  ======================================================================
 
 2. Hand-off files
@@ -189,30 +188,38 @@ list it, whose mean is the run's clock arrival. Times are in ps.
 =============  ======  ======  =====  =====  =====  =====  =====
 Level          Clock   Corner  Min    Max    Mean   Skew   Run
 =============  ======  ======  =====  =====  =====  =====  =====
-``ecrx_port``  clk     SS      196.4  217.3  206.7  20.9   P-SO
-``ecrx_port``  clk     TT      144.9  159.4  152.4  14.5   P-SO
-``ecrx_port``  clk     FF      115.5  127.3  121.6  11.8   P-SO
-``ecrx_top``   clk     SS      397.8  526.6  432.5  128.8  T-SO
-``ecrx_top``   clk     TT      299.6  402.5  325.1  102.9  T-SO
-``ecrx_top``   clk     FF      243.4  332.9  264.2  89.5   T-SO
-``ecrx_top``   pclk    SS      129.5  149.9  133.1  20.4   T-SO
-``ecrx_top``   pclk    TT      97.3   116.8  100.7  19.5   T-SO
-``ecrx_top``   pclk    FF      79.3   98.6   82.6   19.4   T-SO
+``ecrx_port``  clk     SS      196.2  217.9  206.3  21.7   P-SO
+``ecrx_port``  clk     TT      144.8  159.9  152.1  15.2   P-SO
+``ecrx_port``  clk     FF      115.1  128.0  121.5  12.9   P-SO
+``ecrx_top``   clk     SS      402.8  516.2  436.7  113.5  T-SO
+``ecrx_top``   clk     TT      301.4  392.8  326.5  91.4   T-SO
+``ecrx_top``   clk     FF      243.7  323.5  264.1  79.8   T-SO
+``ecrx_top``   pclk    SS      128.7  191.6  135.3  62.9   T-SO
+``ecrx_top``   pclk    TT      96.5   144.8  102.2  48.3   T-SO
+``ecrx_top``   pclk    FF      78.3   118.1  83.6   39.8   T-SO
 =============  ======  ======  =====  =====  =====  =====  =====
 
 The clock trunk reports give the rise arrival at the sinks of ``clk``
-without derates, at SS and FF only, in the table below.
+without derates, at SS and FF only, each corner timed in a session of its
+own, in the table below. At the top the sinks include the partitions'
+``clk`` pins, which the tree drives about one partition insertion delay
+ahead of the top's registers, so that the partitions' flops and the top's
+registers are balanced; the top's spread in this table is mostly that
+offset.
 
 =============  ======  =====  =====  =====  =====
 Level          Corner  Min    Max    Skew   Run
 =============  ======  =====  =====  =====  =====
-``ecrx_port``  SS      188.5  222.4  33.9   P-CT
-``ecrx_port``  FF      107.7  125.4  17.7   P-CT
-``ecrx_top``   SS      388.3  533.5  145.2  T-CT
-``ecrx_top``   FF      231.8  313.5  81.7   T-CT
+``ecrx_port``  SS      188.4  223.0  34.6   P-CT
+``ecrx_port``  FF      111.7  130.9  19.2   P-CT
+``ecrx_top``   SS      206.1  523.1  317.0  T-CT
+``ecrx_top``   FF      126.9  327.6  200.7  T-CT
 =============  ======  =====  =====  =====  =====
 
-The top's registers in these tables are its own. A register inside a
+The top's registers in these tables are its own. The spread of ``pclk``
+at the top comes from the synchronizers of the partitions' hold signals,
+which sit beside the partitions and take their clock through two further
+buffers; ``pclk`` runs at 100 MHz. A register inside a
 partition sees the top's latency to the partition's ``clk`` pin followed by
 the partition's own, which the partition's timing model carries in its
 arcs.
@@ -270,20 +277,20 @@ Supply pins              M6, 19 straps a net, 0.288   M9, 60 straps a net, 1.6 u
                          um wide at 5.4 um pitch      wide at 10.8 um pitch
 Grid layers              M1, M2, M5, M6               M1, M2, M5 to M9, with M7
                                                       onto the partitions' M6
-Power                    28.48 mW (P-SO)              180.2 mW with the six
+Power                    28.47 mW (P-SO)              180.1 mW with the six
                                                       partitions (T-SO)
-Current at 0.70 V        40.7 mA                      257.4 mA
+Current at 0.70 V        40.7 mA                      257.3 mA
 Share of the 2% drop     1.2%                         0.8%
-Drop on VDD              0.81% (P-SO)                 1.08% (T-SO)
+Drop on VDD              0.81% (P-SO)                 0.53% (T-SO)
 Drop on VSS              0.82% (P-SO)                 0.63% (T-SO)
 =======================  ===========================  ===========================
 
-The top's figures hold the six partitions at 28.48 mW each, so the top's
+The top's figures hold the six partitions at 28.47 mW each, so the top's
 own cells take 9.3 mW (13.3 mA). The static drop limit of 2% per rail is
 shared out between the levels because their drops add. The partition's
 analysis feeds its supplies at the 152 points where the top's M7 straps
 land on its M6 pins, so the drop along M6 between them counts in the
-partition's share. The top misses its share (section 13).
+partition's share. Both levels are within their shares.
 
 8. Resets
 =========
@@ -362,9 +369,9 @@ timed as a mode of its own.
 
 ``scan_en`` must settle within 6 ns of the shift clock's mean arrival at the
 top's pin. Its tree in the top reaches the partitions' pins within 1.5 ns,
-and each partition's own tree reaches its SE pins in 387.8 ps at SS
-(``port-leaf-final2``). Flat timing of both levels (FT) meets that budget
-with 2.59 ns to spare at SS.
+and each partition's own tree reaches its SE pins in 386.6 ps at SS
+(``port-final3``). Flat timing of both levels (FT) meets ``shift``
+setup, the scan-enable paths included, with 2.58 ns to spare at SS.
 
 Timing ``shift`` with OpenSTA 3.1 and the kit's Liberty needs the line that
 the handed-over ``shift`` constraints carry for every clock gate,
@@ -405,14 +412,14 @@ come from that. The results are given in the table below, in ps.
 =============  =====  ======  ===========  ==========  ===========  ==========
 Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
 =============  =====  ======  ===========  ==========  ===========  ==========
-``ecrx_port``  func   SS      25.2         25.2        14.5         14.5
-``ecrx_port``  func   FF      151.2        153.4       6.4          6.4
-``ecrx_port``  shift  SS      3,710.7      3,710.7     14.5         14.5
-``ecrx_port``  shift  FF      3,836.7      3,838.9     6.4          6.4
-``ecrx_top``   func   SS      32.5         32.5        2.0          2.0
-``ecrx_top``   func   FF      218.6        219.0       -15.6        -14.0
-``ecrx_top``   shift  SS      2,977.1      2,977.1     -92.2        -92.2
-``ecrx_top``   shift  FF      3,437.0      3,436.6     -53.7        -52.1
+``ecrx_port``  func   SS      28.8         28.8        25.0         25.0
+``ecrx_port``  func   FF      158.2        156.3       6.3          6.3
+``ecrx_port``  shift  SS      3,714.3      3,714.3     25.0         25.0
+``ecrx_port``  shift  FF      3,843.7      3,841.8     6.3          6.3
+``ecrx_top``   func   SS      23.1         23.1        15.9         15.9
+``ecrx_top``   func   FF      219.5        223.8       10.0         10.0
+``ecrx_top``   shift  SS      2,869.1      2,869.1     15.9         15.9
+``ecrx_top``   shift  FF      3,380.6      3,385.0     10.0         10.0
 =============  =====  ======  ===========  ==========  ===========  ==========
 
 11. Estimates
@@ -426,7 +433,7 @@ Figure                               Reason
 ===================================  ============================================
 Power of both levels (section 7)     the banks' power is what the model and
                                      3 mW a bank state, and 23.68 of the
-                                     partition's 28.48 mW are its banks (P-SO)
+                                     partition's 28.47 mW are its banks (P-SO)
 Drop of both levels (section 7)      it rests on that power
 Timing of paths at a bank            the typical view, derated by 1.144 late
                                      and 0.87 early, stands in for SS and FF
@@ -454,27 +461,19 @@ The block relies on the conditions below, which lie outside it.
 ==============
 
 The open items are given in the table below, each with its figure and run.
-The block is not signed off.
+The block is not signed off: both levels pass the sign-off command, but two
+of the project's own checks fail, and no release run was made.
 
 =========================================  =====================================================
 Item                                       State
 =========================================  =====================================================
-Top data slew                              one pin at 111.1 ps against 110 ps at SS on the
-                                           finished top, which the routed repair buffers (T-SO)
-Top clock slew                             62.3 ps at TT on six ``pclk`` pins of one leaf of
-                                           the stock ``pclk`` tree (T-SO)
-Top static drop                            1.08% on VDD against its 0.8% share, in the row of
-                                           cells just above the partitions (T-SO)
-Clock trunk wire below the trunk layers    top 13.45% below M6 (T-CT) against 5%; the
-                                           partition's views in these notes come from a tree
-                                           at 15.05% (P-CT), and the partition is now built
-                                           with its trunk routed first (3.40%), on which the
-                                           top has not been built
-Flat timing                                setup -5.2 ps on ``cfg_err_limit[17]`` into
-                                           ``u_port5``, hold -8.5 ps at FF on PHY inputs of
-                                           ports 3 and 5 (FT)
-Hand-off files                             not built again on the databases of P-SO and T-SO
-                                           (section 1)
+Clock trunk wire below the trunk layers    top 15.12% below M6 (T-CT) against 5%, on the
+                                           stock route; the partition, with its trunk
+                                           routed first, is at 3.40% (P-CT)
+Routed repair's wire comparison            the repair's detailed route moved the wires of 15
+                                           nets that it did not touch (``top-eco4``)
+Release                                    no ``make signoff`` from a clean checkout and no
+                                           release is marked
 Keep-out in the top's abstract             the LEF blocks the keep-out with the rest of the
                                            outline (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)

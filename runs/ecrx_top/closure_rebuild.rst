@@ -131,3 +131,114 @@ script read 62.3 ps on the repaired database of the earlier pass.
 The VDD rails at y = 110.97 um and 6.21 um have 18 via stacks from M4 to
 M5 over ``u_port0``'s width on the finished top, as the rails around them
 do.
+
+4. Routed repair, sign-off and the project's checks
+===================================================
+
+``make top-eco`` ran from end to end for the first time (top-eco4, 46
+minutes): four passes with 47, 0, 109 and 459 new cells, and one detailed
+route of the touched nets on four threads (32 minutes, no violation). The
+flow's own report on the result read SS setup +23.1 ps, SS hold +15.9 ps,
+FF hold +10.0 ps and no slew miss.
+
+``make signoff`` then ran on this build (make-signoff1, 47.3 minutes). The
+partition passed (SIGNOFF PASS). The top failed only on the pending rows of
+``clocks`` and ``ir``: the command found nothing failing under them and
+asked for both rows to be removed (top-signoff3). With the rows removed,
+``make top-signoff`` gave SIGNOFF PASS, 29 checks passed (top-signoff4,
+25.3 minutes on 12 jobs).
+
+=========================  ============  ============  ============
+Figure                     top-signoff2  top-signoff4  port-signoff3
+=========================  ============  ============  ============
+Verdict                    FAIL          PASS          PASS
+Setup WNS, func SS, ps     32.0          23.1          28.8
+Hold WNS, func FF, ps      0.2           10.0          6.3
+Setup WNS, shift SS, ps    n/a           2,869.1       3,714.3
+Clock slew at TT, ps       62.3          49.0          56.8
+Data slew misses           1             0             0
+Static drop VDD, %         1.08          0.53          0.81
+Static drop VSS, %         0.63          0.63          0.82
+Power, mW                  180.2         180.1         28.47
+Judged DRC markers         0             0             0
+=========================  ============  ============  ============
+
+The project's checks in make-signoff1:
+
+==========================  ===========================================================
+Check                       Result
+==========================  ===========================================================
+Flat timing (flat-eco2)     PASS: func SS setup +15.7 ps, func FF hold +6.3 ps, shift
+                            SS setup +2,575.7 ps, shift FF hold +6.3 ps; no SPEF
+                            warning, no unconstrained endpoint, 29 excepted ones
+Scan flush                  PASS: partition 4 chains of 1,207 flops; top 29 chains of
+                            36,436 scan flops through the final netlists
+Reset simulation            PASS: 33 of 33 control outputs known after reset
+SLVT share                  PASS: partition 18.8%, top 27.7% (limit 32%)
+Floorplan checks            every target met at both levels
+Partition clock trunk       PASS: 3.40% below M5
+Top clock trunk             FAIL: 15.12% below M6
+Repair's wire comparison    FAIL: 15 untouched nets moved
+==========================  ===========================================================
+
+The wire comparison of top-eco4 printed::
+
+    nets before 54003, after 54618, routed after 54599
+    untouched nets with the same wires 53443
+    untouched nets with the same shapes in another encoding 1
+    touched nets routed again 525
+    new nets 615, removed nets 0
+    nets without wires before and after 19
+    nets that lost their wires 0, new nets without wires 0
+    untouched nets whose wires changed 15
+    wire_digest: FAIL
+
+Among the 15 are one gated clock leaf net (``clk_gated_leaf_7_6_out``, 9 nm
+shorter) and long nets whose vias changed as the router made room.
+
+The clock trunk reports, each corner in a session of its own (commit
+``4f2aadc``)::
+
+    Clock trunk of ecrx_port, clock clk (make clock_trunk on port-final3)
+    Layer        Wire um   Share %
+    M2               5.6       0.3
+    M3              18.0       1.1
+    M4              33.2       2.0
+    M5             866.2      51.9
+    M6             744.5      44.6
+    Total         1667.4     100.0
+    Trunk wire below M5: 56.8 um, 3.40% (limit 5.0%)  pass
+    Corner    Insertion min ps  Insertion max ps   Skew ps
+    SS                   188.4             223.0      34.6
+    FF                   111.7             130.9      19.2
+
+    Clock trunk of ecrx_top, clock clk (make top-clock-trunk on top-eco4)
+    Layer        Wire um   Share %
+    M2              34.8       0.5
+    M3             116.7       1.7
+    M4             261.3       3.8
+    M5             615.4       9.0
+    M6            3630.7      53.4
+    M7            2144.1      31.5
+    Total         6803.1     100.0
+    Trunk wire below M6: 1028.3 um, 15.12% (limit 5.0%)  FAIL
+    Corner    Insertion min ps  Insertion max ps   Skew ps
+    SS                   206.1             523.1     317.0
+    FF                   126.9             327.6     200.7
+
+The top's insertion runs from the partitions' ``clk`` pins (206.1 ps at SS),
+which the tree drives one partition insertion delay early, to the top's
+registers. The same report with both corners in one session had read
+231.9 ps for the top's fastest sink at FF, where a session of its own reads
+126.9 ps (and the partition's 107.1 ps, now 111.7 ps), so the script now
+takes one corner a run.
+
+5. Left open
+============
+
+- The top's trunk share, 15.12% below M6 on the stock route. The trunk
+  route that brought the partition to 3.40% did not converge in time on the
+  top's die (section 2).
+- The repair's wire comparison: the router moved 15 untouched nets. Holding
+  them needs a route in which every untouched net is a special net.
+- ``make signoff`` from a clean checkout, and the release run.
