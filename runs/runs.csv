@@ -61,3 +61,5 @@ make-signoff1,both,signoff,,,,,,,"make signoff on the built tree of port-final3 
 top-signoff3,ecrx_top,signoff,23.1,,10.0,,0,,"full sign-off of top-eco4 within make-signoff1: 27 passed, clocks and ir failed only on their stale pending rows; clock slew 49.0 ps at TT, static drop 0.63%, 180.1 mW, clock skew 113.5 ps"
 flat-eco2,ecrx_top,flat,15.7,0.0,6.3,,,,"flat timing of top-eco4 with port-final3, within make-signoff1: PASS; func SS setup 15.7 ps, func FF hold 6.3 ps, shift SS setup 2575.7 ps, shift FF hold 6.3 ps; no SPEF warning; 29 excepted endpoints, none unconstrained"
 top-signoff4,ecrx_top,signoff,23.1,,10.0,,0,,"make top-signoff on top-eco4 after the clocks and ir rows were removed, 25.3 min on 12 jobs: SIGNOFF PASS, 29 passed; setup +23.1 ps at SS, hold +10.0 ps at FF, clock slew 49.0 ps at TT, static drop 0.53% VDD and 0.63% VSS, 180.1 mW, clock skew 113.5 ps, 0 judged DRC markers"
+port-release1,ecrx_port,signoff,28.8,,6.3,,0,,"signoff run signoff/ecrx_port.toml --release on port-final3, 9.0 min on 8 jobs: SIGNOFF PASS ecrx_port, 29 passed (record 16 of 16 against runs/signoff.csv); not a clean-checkout run"
+top-release1,ecrx_top,signoff,23.1,,10.0,,0,,"signoff run signoff/ecrx_top.toml --release on top-eco4, 24.8 min on 12 jobs: SIGNOFF PASS ecrx_top, 30 passed; the project's own pending rows (top trunk, wire comparison) are not sign-off items; not a clean-checkout run"

@@ -233,6 +233,15 @@ registers. The same report with both corners in one session had read
 126.9 ps (and the partition's 107.1 ps, now 111.7 ps), so the script now
 takes one corner a run.
 
+The sign-off command's release bars were then run on the same databases,
+each with its own ``--out``: ``signoff run signoff/ecrx_port.toml
+--release`` printed ``SIGNOFF PASS ecrx_port: 29 passed`` (port-release1,
+9.0 minutes), and ``signoff run signoff/ecrx_top.toml --release`` printed
+``SIGNOFF PASS ecrx_top: 30 passed`` (top-release1, 24.8 minutes). The
+command does not judge the two project checks that still fail, so these
+verdicts do not make the design signed off, and neither run is the release
+run from a clean checkout.
+
 5. Left open
 ============
 

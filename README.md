@@ -116,4 +116,4 @@ Each open target stands in `signoff/pending` with its figure.
 |---|---|
 | Top clock spine below M6 | 15.12% against 5% on the stock route (`top-eco4`); the partition's trunk route, tried on a copy of the top's global route, took 13.3 minutes for the router's first iteration with 1,482 violations and was stopped in the second |
 | Routed repair's wire comparison | the detailed route of its 615 new and 525 changed nets moved the wires of 15 of the 53,459 untouched ones; `make top-eco-wires` fails, and with it `make signoff` |
-| Release 1.0 | `make signoff` from a clean checkout and `signoff run --release` on each level were not run on a release commit; no release is marked |
+| Release 1.0 | `signoff run --release` passes on both levels on this build (`port-release1`, `top-release1`), but `make signoff` from a clean checkout with `build/` empty was not run, and `make signoff` fails on the two items above; no release is marked |
