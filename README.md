@@ -27,9 +27,10 @@ do the scan flush, the reset simulation, the SLVT share and the floorplan
 checks. Two of the project's own checks still fail, so `make signoff`
 fails: the top's clock spine has 15.12% of its wire below M6 against the
 specification's 5%, and the routed repair's wire comparison finds 15 nets
-that the repair did not touch but whose wires the router moved. No run of
-`make signoff` from a clean checkout and no release run were made, and
-release 1.0 is not marked. The RTL is frozen at commit `69c1eca` (design
+that the repair did not touch but whose wires the router moved. The
+command's release bars pass on both levels of this build (`port-release1`,
+`top-release1`), but no run of `make signoff` from a clean checkout was
+made, and release 1.0 is not marked. The RTL is frozen at commit `69c1eca` (design
 plan, section 11).
 
 The run records of this pass are `runs/ecrx_top/closure_rebuild.rst` (the
