@@ -277,8 +277,12 @@ M6 and M7 runs north up that channel and then east and west above the
 partitions, with one branch to each partition's ``clk`` pin and one to the
 decoder's tree. Inside a partition, the trunk from ``clk`` to the last-level
 buffers runs on M5 and M6. At each level, at most 5% of trunk wire lies
-below those layers. The top's tree is balanced to the partitions' insertion
-delay. SRAM clock pins hang on the register tree.
+below those layers. Each level's trunk is routed alone after the global
+route, ahead of the signal nets, and kept as fixed wire: the partition's
+with M2 to M4 closed outside windows around its pins, the top's after a
+global route of its own on M6 and M7 whose guides below M6 are cut to such
+windows. The top's tree is balanced to the partitions' insertion delay.
+SRAM clock pins hang on the register tree.
 
 Partitions route signals on M1 to M6 and carry their grid on M1, M2, M5 and
 M6, with M6 straps as their supply pins. The top routes signals on M1 to M7
