@@ -24,7 +24,7 @@ port-scan-flush:
 
 # All 29 chains of the top, through the six partitions. The top's final netlist
 # comes from its own flow, so this target fails until that netlist exists.
-scan_flush_top: top-eco
+scan_flush_top: top-eco-slew
 	@$(MAKE) --no-print-directory top-scan-flush
 
 top-scan-flush:

@@ -8,9 +8,9 @@ design  = "designs/ecrx_top.json"
 # The top holds about 52,000 cells of its own and six partitions
 patience = 2
 
-# The routed top after its repair, the flow variant eco
+# The routed top after its repair and last slew pass, the flow variant eco_slew
 [vars]
-final = "build/ecrx_top/results/asap7/ecrx_top/eco"
+final = "build/ecrx_top/results/asap7/ecrx_top/eco_slew"
 
 [files]
 synth = "build/ecrx_top/results/asap7/ecrx_top/base/1_2_yosys.v"

@@ -4,7 +4,7 @@
 
 # Each pass times one mode at one corner, as sign-off does. Existing cells stay
 # where they are, new cells are legalised, and only nets whose pins changed or
-# moved lose their wires. The last pass routes them in one detailed route.
+# moved lose their wires; eco_route.py routes them after the last pass.
 foreach lib $::env(ECO_CORNER_LIBS) {
   read_liberty $lib
 }
@@ -166,69 +166,10 @@ close $record
 puts "eco $::env(ECO_PASS): $new_cells new cells, [llength $touched] nets to route again"
 
 # ==============================================================================
-# Detailed route on the last pass
+# Repaired database
 # ==============================================================================
 
-if { !$::env(ECO_ROUTE) } {
-  write_db $::env(ECO_OUT)
-  exit
-}
-
-# The router can stop with DRT-1231 on a pin of an untouched net that a new
-# cell has left without access. That net loses its wires too, and the route
-# runs again.
-set route_args [list -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1]
-for { set attempt 1 } { 1 } { incr attempt } {
-  set route_log $::env(ECO_DIR)/route_$attempt.log
-  if { ![catch { tee -file $route_log [list detailed_route {*}$route_args] } message] } {
-    break
-  }
-  set channel [open $route_log]
-  set stuck [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if { $attempt == 3 || [llength $stuck] == 0 } {
-    error "eco: detailed route failed: $message"
-  }
-  set record [open $::env(ECO_TOUCHED) a]
-  foreach {line pin} $stuck {
-    set iterm [$block findITerm $pin]
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    puts $record [$net getName]
-    puts "eco: $pin has no access point, [$net getName] is routed again"
-  }
-  close $record
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# ==============================================================================
-# Final database, layout, netlist
-# ==============================================================================
-
+# The last pass's database goes to eco_route.py, which routes the touched
+# nets with every other net held, and eco_finish.tcl then fills the rows and
+# writes the results
 write_db $::env(ECO_OUT)
-
-# The layout is streamed from the DEF, which must hold no routing obstruction
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $::env(ECO_DEF)
-
-# Fill, decap, taps and antenna cells carry no logic. Tie cells are CORE_TIEHIGH
-# and CORE_TIELOW, and stay: the repaired top's first netlist lost its 167,
-# and flat timing then found no instance for their parasitics.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set type [$master getType]
-    if {[string match CORE_* $type] && $type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(ECO_VERILOG)

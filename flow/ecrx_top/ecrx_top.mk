@@ -140,6 +140,10 @@ TOP_BACKEND = flow/ecrx_top/backend.mk flow/ecrx_top/flow.sdc constraints/ecrx_t
 # The count is fixed, since the router repeats exactly only at one count.
 TOP_ROUTE_CORES = 12
 
+# The trunk's own detailed route, ahead of the signal nets, on a count fixed
+# for the same reason
+TOP_TRUNK_CORES = 4
+
 # Clock spine, register tree and timing repair on them
 .PHONY: top-cts top-cts-steps
 top-cts: top-place
@@ -166,12 +170,14 @@ top-cts-steps:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report REPORT=cts \
 	  REPORT_ODB=$(TOP_RESULTS)/4_cts.odb REPORT_PARASITICS=placement
 
-# Global route, with repair on its parasitics
+# Global route, with repair on its parasitics, then the clock trunk's own
+# global and detailed route on M6 and M7, which the signal nets' route keeps
 .PHONY: top-grt top-grt-steps
 top-grt: top-cts
 	@$(STAGE) top-grt --stamp $(TOP_BUILD)/grt.stamp \
 	  --inputs $(TOP_BUILD)/cts.stamp $(TOP_SETTINGS) $(TOP_BACKEND) flow/ecrx_top/global_route.tcl \
-	  --outputs $(TOP_RESULTS)/5_1_grt.odb --text '$(TOP_TOOLS) $(TOP_ORFS)' \
+	           flow/ecrx_top/top_trunk_route.py flow/ecrx_port/trunk_route.py \
+	  --outputs $(TOP_RESULTS)/5_1_grt.odb --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_TRUNK_CORES)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-grt-steps
 
 top-grt-steps:
@@ -180,6 +186,11 @@ top-grt-steps:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report REPORT=grt \
 	  REPORT_ODB=$(TOP_RESULTS)/5_1_grt.odb REPORT_PARASITICS=global_routes
 	@grep -A12 "Final congestion report" $(TOP_BUILD)/logs/asap7/ecrx_top/base/5_1_grt.log | tail -11
+	$(OPENROAD) -python -no_splash -exit flow/ecrx_top/top_trunk_route.py --odb $(TOP_RESULTS)/5_1_grt.odb \
+	  --report $(TOP_BUILD)/reports/asap7/ecrx_top/base/5_1_trunk_drc.rpt --threads $(TOP_TRUNK_CORES) \
+	  > $(TOP_BUILD)/logs/asap7/ecrx_top/base/5_1_trunk.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/logs/asap7/ecrx_top/base/5_1_trunk.log; exit 1; }
+	@grep "^trunk_route:" $(TOP_BUILD)/logs/asap7/ecrx_top/base/5_1_trunk.log
 
 # Detailed route and fill cells
 .PHONY: top-route top-route-steps
@@ -231,10 +242,11 @@ top-report:
 # Repair of the finished top, one mode and corner a session: slew, the
 # unbuffered scan input and hold at SS in func, hold in shift at SS and FF,
 # and hold at FF in func. Only the nets whose pins changed or moved lose their
-# wires, and the last pass routes them. The result is the flow variant eco,
-# whose 6_final files the hand-off, the checks and sign-off read.
+# wires. eco_route.py then routes those nets with every other net held as
+# special wires, and eco_finish.tcl fills the rows. The result is the flow
+# variant eco, whose 6_final files the hand-off, the checks and sign-off read.
 TOP_ECO             = $(TOP_BUILD)/eco
-TOP_FINAL           = $(TOP_BUILD)/results/asap7/ecrx_top/eco
+TOP_REPAIRED        = $(TOP_BUILD)/results/asap7/ecrx_top/eco
 TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_SLEW_MARGIN = 20
 TOP_ECO_CORES       = 4
@@ -246,15 +258,16 @@ TOP_ECO_RUN         = ECO_DIR=$(TOP_ECO) ECO_TOUCHED=$(TOP_ECO)/touched.txt \
                       ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
                       ECO_DONT_USE="$(PORT_DONT_USE)" ECO_LAYER_RC=flow/ecrx_top/layer_rc.tcl \
                       PLATFORM_DIR=$(KIT) RCX_RULES=$(KIT)/rcx_patterns.rules FILL_CELLS="$(TOP_ECO_FILL)" \
-                      ECO_DEF=$(TOP_FINAL)/6_final.def ECO_VERILOG=$(TOP_FINAL)/6_final.v
+                      ECO_DEF=$(TOP_REPAIRED)/6_final.def ECO_VERILOG=$(TOP_REPAIRED)/6_final.v
 
-# pass name, corner, constraints, steps, input, detailed route
-TOP_ECO_PASSES = func_SS:SS:flow/ecrx_top/flow.sdc:slew+ports+hold:$(TOP_RESULTS)/6_final.odb:0 \
-                 shift_SS:SS:flow/ecrx_top/flow_shift.sdc:hold:$(TOP_ECO)/func_SS.odb:0 \
-                 shift_FF:FF:flow/ecrx_top/flow_shift.sdc:hold:$(TOP_ECO)/shift_SS.odb:0 \
-                 func_FF:FF:flow/ecrx_top/flow.sdc:hold:$(TOP_ECO)/shift_FF.odb:1
+# pass name, corner, constraints, steps, input
+TOP_ECO_PASSES = func_SS:SS:flow/ecrx_top/flow.sdc:slew+ports+hold:$(TOP_RESULTS)/6_final.odb \
+                 shift_SS:SS:flow/ecrx_top/flow_shift.sdc:hold:$(TOP_ECO)/func_SS.odb \
+                 shift_FF:FF:flow/ecrx_top/flow_shift.sdc:hold:$(TOP_ECO)/shift_SS.odb \
+                 func_FF:FF:flow/ecrx_top/flow.sdc:hold:$(TOP_ECO)/shift_FF.odb
 eco_field = $(word $(2),$(subst :, ,$(1)))
-eco_out   = $(if $(filter 1,$(call eco_field,$(1),6)),$(TOP_FINAL)/6_final.odb,$(TOP_ECO)/$(call eco_field,$(1),1).odb)
+eco_out   = $(TOP_ECO)/$(call eco_field,$(1),1).odb
+TOP_ECO_REPAIRED = $(call eco_out,$(lastword $(TOP_ECO_PASSES)))
 
 # The first pass reads the flow's parasitics, and each later one those of its
 # input, extracted in a session of its own
@@ -266,29 +279,78 @@ eco_extract = ECO_CORNER_LIBS="$(TOP_ECO_LIBS_SS)" ECO_IN=$(1) RCX_RULES=$(KIT)/
 top-eco: top-finish
 	@$(STAGE) top-eco --stamp $(TOP_BUILD)/eco.stamp \
 	  --inputs $(TOP_BUILD)/finish.stamp flow/ecrx_top/eco.tcl flow/ecrx_top/eco_extract.tcl \
+	           flow/ecrx_top/eco_route.py flow/ecrx_top/eco_finish.tcl \
 	           flow/ecrx_top/layer_rc.tcl flow/ecrx_port/report_stage.tcl scripts/wire_digest.py \
 	           $(TOP_SETTINGS) $(TOP_BACKEND) constraints/ecrx_top_shift.sdc flow/ecrx_top/flow_shift.sdc \
 	           $(TOP_VIEWS)/ecrx_port_SS.lib $(TOP_VIEWS)/ecrx_port_FF.lib $(TOP_VIEWS)/ecrx_port.gds \
-	  --outputs $(addprefix $(TOP_FINAL)/6_final,.odb .def .v .spef .gds) \
+	  --outputs $(addprefix $(TOP_REPAIRED)/6_final,.odb .def .v .spef .gds) \
 	  --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_ECO_RUN) $(TOP_ECO_PASSES)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-steps
 
 top-eco-steps:
-	rm -rf $(TOP_ECO) $(TOP_FINAL) && mkdir -p $(TOP_ECO) $(TOP_FINAL) $(TOP_BUILD)/logs/asap7/ecrx_top/eco
+	rm -rf $(TOP_ECO) $(TOP_REPAIRED) && mkdir -p $(TOP_ECO) $(TOP_REPAIRED) $(TOP_BUILD)/logs/asap7/ecrx_top/eco
 	$(foreach pass,$(TOP_ECO_PASSES),\
 	  $(if $(filter $(TOP_ECO)/%,$(call eco_spef,$(pass))),$(call eco_extract,$(call eco_field,$(pass),5),$(call eco_spef,$(pass))) &&) \
 	  $(TOP_ECO_RUN) ECO_PASS=$(call eco_field,$(pass),1) \
 	  ECO_CORNER_LIBS="$(TOP_ECO_LIBS_$(call eco_field,$(pass),2))" \
 	  ECO_SDC=$(call eco_field,$(pass),3) ECO_STEPS="$(subst +, ,$(call eco_field,$(pass),4))" \
-	  ECO_IN=$(call eco_field,$(pass),5) ECO_SPEF=$(call eco_spef,$(pass)) ECO_ROUTE=$(call eco_field,$(pass),6) \
-	  ECO_OUT=$(call eco_out,$(pass)) \
+	  ECO_IN=$(call eco_field,$(pass),5) ECO_SPEF=$(call eco_spef,$(pass)) ECO_OUT=$(call eco_out,$(pass)) \
 	  $(OPENROAD) -no_splash -threads $(TOP_ECO_CORES) -exit flow/ecrx_top/eco.tcl \
 	  > $(TOP_ECO)/$(call eco_field,$(pass),1).log 2>&1 &&) true
-	$(call eco_extract,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef)
+	$(OPENROAD) -python -no_splash -exit flow/ecrx_top/eco_route.py --odb $(TOP_ECO_REPAIRED) \
+	  --touched $(TOP_ECO)/touched.txt --out $(TOP_ECO)/routed.odb --report $(TOP_ECO)/route_drc.rpt \
+	  --threads $(TOP_ECO_CORES) > $(TOP_ECO)/route.log 2>&1 || { tail -5 $(TOP_ECO)/route.log; exit 1; }
+	$(TOP_ECO_RUN) ECO_IN=$(TOP_ECO)/routed.odb ECO_OUT=$(TOP_REPAIRED)/6_final.odb \
+	  $(OPENROAD) -no_splash -exit flow/ecrx_top/eco_finish.tcl > $(TOP_ECO)/finish.log 2>&1
+	$(call eco_extract,$(TOP_REPAIRED)/6_final.odb,$(TOP_REPAIRED)/6_final.spef)
 	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ADDITIONAL_GDS=$(abspath $(TOP_VIEWS))/ecrx_port.gds do-gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report REPORT=eco \
+	  REPORT_MODES="func shift flow_shift" REPORT_ODB=$(TOP_REPAIRED)/6_final.odb REPORT_PARASITICS="spef $(TOP_REPAIRED)/6_final.spef"
+	@grep -h "^eco" $(TOP_ECO)/*.log
+
+# A last slew pass on the routed repair, timed on its extracted parasitics.
+# The repair's slew step sizes new buffers on estimated wires: on top-eco5,
+# wire25104 (BUFx2) drove 83 um of M2 and M3 and gave 133 ps at SS against
+# the 110 ps limit. This pass repairs such misses on the routed wires, as
+# the passes before it do, and routes its nets with every other net held.
+# Its result, the flow variant eco_slew, is what the hand-off, the checks and
+# sign-off read.
+TOP_SLEW      = $(TOP_BUILD)/eco_slew
+TOP_FINAL     = $(TOP_BUILD)/results/asap7/ecrx_top/eco_slew
+TOP_SLEW_RUN  = $(subst $(TOP_ECO),$(TOP_SLEW),$(subst $(TOP_REPAIRED),$(TOP_FINAL),$(TOP_ECO_RUN)))
+
+.PHONY: top-eco-slew top-eco-slew-steps
+top-eco-slew: top-eco
+	@$(STAGE) top-eco-slew --stamp $(TOP_BUILD)/eco_slew.stamp \
+	  --inputs $(TOP_BUILD)/eco.stamp flow/ecrx_top/eco.tcl flow/ecrx_top/eco_extract.tcl \
+	           flow/ecrx_top/eco_route.py flow/ecrx_top/eco_finish.tcl \
+	           flow/ecrx_top/layer_rc.tcl flow/ecrx_port/report_stage.tcl \
+	           $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_VIEWS)/ecrx_port_SS.lib $(TOP_VIEWS)/ecrx_port.gds \
+	  --outputs $(addprefix $(TOP_FINAL)/6_final,.odb .def .v .spef .gds) \
+	  --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_SLEW_RUN)' \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-slew-steps
+
+top-eco-slew-steps:
+	rm -rf $(TOP_SLEW) $(TOP_FINAL) && mkdir -p $(TOP_SLEW) $(TOP_FINAL) $(TOP_BUILD)/logs/asap7/ecrx_top/eco_slew
+	touch $(TOP_SLEW)/touched.txt
+	$(TOP_SLEW_RUN) ECO_PASS=slew_SS ECO_CORNER_LIBS="$(TOP_ECO_LIBS_SS)" ECO_SDC=flow/ecrx_top/flow.sdc \
+	  ECO_STEPS=slew ECO_IN=$(TOP_REPAIRED)/6_final.odb ECO_SPEF=$(TOP_REPAIRED)/6_final.spef \
+	  ECO_OUT=$(TOP_SLEW)/slew_SS.odb \
+	  $(OPENROAD) -no_splash -threads $(TOP_ECO_CORES) -exit flow/ecrx_top/eco.tcl > $(TOP_SLEW)/slew_SS.log 2>&1
+	if [ -s $(TOP_SLEW)/touched.txt ]; then \
+	  $(OPENROAD) -python -no_splash -exit flow/ecrx_top/eco_route.py --odb $(TOP_SLEW)/slew_SS.odb \
+	    --touched $(TOP_SLEW)/touched.txt --out $(TOP_SLEW)/routed.odb --report $(TOP_SLEW)/route_drc.rpt \
+	    --threads $(TOP_ECO_CORES) > $(TOP_SLEW)/route.log 2>&1 || { tail -5 $(TOP_SLEW)/route.log; exit 1; }; \
+	else \
+	  echo "eco_slew: no net to route" > $(TOP_SLEW)/route.log; cp $(TOP_SLEW)/slew_SS.odb $(TOP_SLEW)/routed.odb; \
+	fi
+	$(TOP_SLEW_RUN) ECO_IN=$(TOP_SLEW)/routed.odb ECO_OUT=$(TOP_FINAL)/6_final.odb \
+	  $(OPENROAD) -no_splash -exit flow/ecrx_top/eco_finish.tcl > $(TOP_SLEW)/finish.log 2>&1
+	$(call eco_extract,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef)
+	$(TOP_ORFS) FLOW_VARIANT=eco_slew NUM_CORES=$(TOP_ECO_CORES) ADDITIONAL_GDS=$(abspath $(TOP_VIEWS))/ecrx_port.gds do-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report REPORT=eco_slew \
 	  REPORT_MODES="func shift flow_shift" REPORT_ODB=$(TOP_FINAL)/6_final.odb REPORT_PARASITICS="spef $(TOP_FINAL)/6_final.spef"
-	@grep -h "^eco " $(TOP_ECO)/*.log
+	@grep -h "^eco" $(TOP_SLEW)/*.log
 
 # Wires of every net that the repair did not touch, against the finished top.
 # It is a check of its own, which make signoff runs and whose miss fails it;
@@ -296,12 +358,13 @@ top-eco-steps:
 TOP_ECO_DIGEST = $(OPENROAD) -python -no_splash -exit scripts/wire_digest.py digest
 
 .PHONY: top-eco-wires
-top-eco-wires: top-eco
-	$(TOP_ECO_DIGEST) --odb $(TOP_RESULTS)/6_final.odb --out $(TOP_ECO)/wires_before.tsv
-	$(TOP_ECO_DIGEST) --odb $(TOP_FINAL)/6_final.odb --out $(TOP_ECO)/wires_after.tsv
-	$(PYTHON) scripts/wire_digest.py compare --before $(TOP_ECO)/wires_before.tsv \
-	  --after $(TOP_ECO)/wires_after.tsv --touched $(TOP_ECO)/touched.txt > $(TOP_ECO)/wires.txt; \
-	status=$$?; cat $(TOP_ECO)/wires.txt; exit $$status
+top-eco-wires: top-eco-slew
+	$(TOP_ECO_DIGEST) --odb $(TOP_RESULTS)/6_final.odb --out $(TOP_SLEW)/wires_before.tsv
+	$(TOP_ECO_DIGEST) --odb $(TOP_FINAL)/6_final.odb --out $(TOP_SLEW)/wires_after.tsv
+	cat $(TOP_ECO)/touched.txt $(TOP_SLEW)/touched.txt > $(TOP_SLEW)/touched_both.txt
+	$(PYTHON) scripts/wire_digest.py compare --before $(TOP_SLEW)/wires_before.tsv \
+	  --after $(TOP_SLEW)/wires_after.tsv --touched $(TOP_SLEW)/touched_both.txt > $(TOP_SLEW)/wires.txt; \
+	status=$$?; cat $(TOP_SLEW)/wires.txt; exit $$status
 
 # The comparison must reject an untouched net whose wire moved and a net that
 # lost its wire
@@ -330,9 +393,9 @@ TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/ecrx_top,.lef .gds .v .spef .sdc 
 # Abstract, a timing view for each corner in a session of its own, GDS with
 # the partitions' layout, netlist, parasitics and constraints
 .PHONY: top-handoff top-handoff-steps
-top-handoff: top-eco
+top-handoff: top-eco-slew
 	@$(STAGE) top-handoff --stamp $(TOP_BUILD)/views.stamp \
-	  --inputs $(TOP_BUILD)/eco.stamp flow/stage.py flow/ecrx_port/views.tcl flow/ecrx_port/abstract.tcl \
+	  --inputs $(TOP_BUILD)/eco_slew.stamp flow/stage.py flow/ecrx_port/views.tcl flow/ecrx_port/abstract.tcl \
 	           constraints/ecrx_top_views.sdc constraints/ecrx_top_func.sdc \
 	  --outputs $(TOP_HANDOFF_FILES) --text '$(TOP_TOOLS)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-handoff-steps
@@ -356,7 +419,7 @@ TOP_TRUNK = $(OPENROAD) -python -no_splash -exit scripts/clock_trunk_report.py \
             --odb $(TOP_FINAL)/6_final.odb --spef $(TOP_FINAL)/6_final.spef --sdc constraints/ecrx_top_func.sdc \
             --limits flow/ecrx_top/clock_trunk.toml
 
-top-clock-trunk: top-eco
+top-clock-trunk: top-eco-slew
 	$(TOP_TRUNK) --corner SS "$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" \
 	  --out $(TOP_BUILD)/clock_trunk_SS.txt > /dev/null; slow=$$?; \
 	$(TOP_TRUNK) --corner FF "$(TECH_LIB_FF) $(TOP_VIEWS)/ecrx_port_FF.lib" \
@@ -383,6 +446,6 @@ signoff:
 
 # Routed layout picture for the run records
 .PHONY: top-route-picture
-top-route-picture: top-eco
+top-route-picture: top-eco-slew
 	$(PICTURE_PYTHON) flow/ecrx_port/route_picture.py --def $(TOP_FINAL)/6_final.def \
 	  --lef $(PORT_LEFS) $(TOP_VIEWS)/ecrx_port.lef --out runs/ecrx_top/routed.png --width 1800
