@@ -313,8 +313,10 @@ top-eco-steps:
 # wire25104 (BUFx2) drove 83 um of M2 and M3 and gave 133 ps at SS against
 # the 110 ps limit. This pass repairs such misses on the routed wires, as
 # the passes before it do, and routes its nets with every other net held.
-# Its result, the flow variant eco_slew, is what the hand-off, the checks and
-# sign-off read.
+# trunk_shorts.py adds each trunk net whose fixed wire touches another net's
+# shape (one on top-eco-slew1, which sign-off's LVS found), to be routed
+# again with them. The result, the flow variant eco_slew, is what the
+# hand-off, the checks and sign-off read.
 TOP_SLEW      = $(TOP_BUILD)/eco_slew
 TOP_FINAL     = $(TOP_BUILD)/results/asap7/ecrx_top/eco_slew
 TOP_SLEW_RUN  = $(subst $(TOP_ECO),$(TOP_SLEW),$(subst $(TOP_REPAIRED),$(TOP_FINAL),$(TOP_ECO_RUN)))
@@ -323,8 +325,8 @@ TOP_SLEW_RUN  = $(subst $(TOP_ECO),$(TOP_SLEW),$(subst $(TOP_REPAIRED),$(TOP_FIN
 top-eco-slew: top-eco
 	@$(STAGE) top-eco-slew --stamp $(TOP_BUILD)/eco_slew.stamp \
 	  --inputs $(TOP_BUILD)/eco.stamp flow/ecrx_top/eco.tcl flow/ecrx_top/eco_extract.tcl \
-	           flow/ecrx_top/eco_route.py flow/ecrx_top/eco_finish.tcl \
-	           flow/ecrx_top/layer_rc.tcl flow/ecrx_port/report_stage.tcl \
+	           flow/ecrx_top/eco_route.py flow/ecrx_top/eco_finish.tcl flow/ecrx_top/trunk_shorts.py \
+	           flow/ecrx_port/trunk_route.py flow/ecrx_top/layer_rc.tcl flow/ecrx_port/report_stage.tcl \
 	           $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_VIEWS)/ecrx_port_SS.lib $(TOP_VIEWS)/ecrx_port.gds \
 	  --outputs $(addprefix $(TOP_FINAL)/6_final,.odb .def .v .spef .gds) \
 	  --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_SLEW_RUN)' \
@@ -337,6 +339,8 @@ top-eco-slew-steps:
 	  ECO_STEPS=slew ECO_IN=$(TOP_REPAIRED)/6_final.odb ECO_SPEF=$(TOP_REPAIRED)/6_final.spef \
 	  ECO_OUT=$(TOP_SLEW)/slew_SS.odb \
 	  $(OPENROAD) -no_splash -threads $(TOP_ECO_CORES) -exit flow/ecrx_top/eco.tcl > $(TOP_SLEW)/slew_SS.log 2>&1
+	$(OPENROAD) -python -no_splash -exit flow/ecrx_top/trunk_shorts.py --odb $(TOP_SLEW)/slew_SS.odb \
+	  --touched $(TOP_SLEW)/touched.txt > $(TOP_SLEW)/trunk_shorts.log 2>&1 || { tail -5 $(TOP_SLEW)/trunk_shorts.log; exit 1; }
 	if [ -s $(TOP_SLEW)/touched.txt ]; then \
 	  $(OPENROAD) -python -no_splash -exit flow/ecrx_top/eco_route.py --odb $(TOP_SLEW)/slew_SS.odb \
 	    --touched $(TOP_SLEW)/touched.txt --out $(TOP_SLEW)/routed.odb --report $(TOP_SLEW)/route_drc.rpt \
