@@ -23,25 +23,29 @@ to place, connect, time, power and test the block.
 
 Every measured figure in these notes names the run that made it, by the
 short names in the table below, which also give the run's name in the runs
-table (``runs/runs.csv``). Every figure comes from the rebuild of both
-levels on the partition with its trunk route (``port-final3``) and the
-top's routed repair (``top-eco4``), in one build (run record *ecrx_top
-rebuilt on the partition with its trunk route*).
+table (``runs/runs.csv``). The partition's figures come from its build with
+its trunk route (``port-final3``); the top's from its rebuild from the
+global route with its own trunk route and the repair with held nets
+(``top-eco-slew2``), run record *ecrx_top: trunk route on M6 and M7, repair
+with held nets*. Release 1.0 (commit ``391beb8``) gave the figures of the
+earlier top (``top-eco4``), listed in the run record *Release 1.0: make
+signoff from a clean checkout*.
 
 ========  ======================================================================
 Run       What it is
 ========  ======================================================================
-P-SO      ``port-signoff3``: sign-off of ``ecrx_port`` on its routed
+P-SO      ``port-signoff4``: sign-off of ``ecrx_port`` on its routed
           database ``port-final3``, ``signoff`` 1.6d, SIGNOFF PASS
-T-SO      ``top-signoff4``: sign-off of ``ecrx_top`` on its routed repair
-          ``top-eco4``, with the partition's views, ``signoff`` 1.6d,
-          SIGNOFF PASS
+T-SO      ``top-signoff6``: sign-off of ``ecrx_top`` on its routed repair
+          ``top-eco-slew2``, with the partition's views, ``signoff`` 1.6d,
+          SIGNOFF FAIL on its routing and DRC checks (section 13), every
+          other check passed
 P-CT      ``make clock_trunk`` on ``port-final3``
-T-CT      ``make top-clock-trunk`` on ``top-eco4``
+T-CT      ``make top-clock-trunk`` on ``top-eco-slew2`` (``top-checks1``)
 HC        ``make handoff_check`` on the hand-off files of ``port-final3``
-          and ``top-eco4``, against P-SO and T-SO
-FT        ``flat-eco2``: ``make flat_timing`` on ``top-eco4`` and
-          ``port-final3``
+          and ``top-eco-slew2``, against P-SO and T-SO
+FT        ``flat-eco4``: ``make flat_timing`` on ``top-eco-slew2`` and
+          ``port-final3`` (``top-checks1``)
 ========  ======================================================================
 
 2. Hand-off files
@@ -191,12 +195,12 @@ Level          Clock   Corner  Min    Max    Mean   Skew   Run
 ``ecrx_port``  clk     SS      196.2  217.9  206.3  21.7   P-SO
 ``ecrx_port``  clk     TT      144.8  159.9  152.1  15.2   P-SO
 ``ecrx_port``  clk     FF      115.1  128.0  121.5  12.9   P-SO
-``ecrx_top``   clk     SS      402.8  516.2  436.7  113.5  T-SO
-``ecrx_top``   clk     TT      301.4  392.8  326.5  91.4   T-SO
-``ecrx_top``   clk     FF      243.7  323.5  264.1  79.8   T-SO
-``ecrx_top``   pclk    SS      128.7  191.6  135.3  62.9   T-SO
-``ecrx_top``   pclk    TT      96.5   144.8  102.2  48.3   T-SO
-``ecrx_top``   pclk    FF      78.3   118.1  83.6   39.8   T-SO
+``ecrx_top``   clk     SS      408.5  523.9  441.5  115.4  T-SO
+``ecrx_top``   clk     TT      306.1  398.8  330.4  92.7   T-SO
+``ecrx_top``   clk     FF      246.8  328.6  267.6  81.8   T-SO
+``ecrx_top``   pclk    SS      128.3  190.8  135.1  62.5   T-SO
+``ecrx_top``   pclk    TT      96.0   144.1  102.0  48.1   T-SO
+``ecrx_top``   pclk    FF      77.9   117.5  83.4   39.6   T-SO
 =============  ======  ======  =====  =====  =====  =====  =====
 
 The clock trunk reports give the rise arrival at the sinks of ``clk``
@@ -212,8 +216,8 @@ Level          Corner  Min    Max    Skew   Run
 =============  ======  =====  =====  =====  =====
 ``ecrx_port``  SS      188.4  223.0  34.6   P-CT
 ``ecrx_port``  FF      111.7  130.9  19.2   P-CT
-``ecrx_top``   SS      206.1  523.1  317.0  T-CT
-``ecrx_top``   FF      126.9  327.6  200.7  T-CT
+``ecrx_top``   SS      212.7  530.4  317.8  T-CT
+``ecrx_top``   FF      130.5  332.5  202.1  T-CT
 =============  ======  =====  =====  =====  =====
 
 The top's registers in these tables are its own. The spread of ``pclk``
@@ -277,9 +281,9 @@ Supply pins              M6, 19 straps a net, 0.288   M9, 60 straps a net, 1.6 u
                          um wide at 5.4 um pitch      wide at 10.8 um pitch
 Grid layers              M1, M2, M5, M6               M1, M2, M5 to M9, with M7
                                                       onto the partitions' M6
-Power                    28.47 mW (P-SO)              180.1 mW with the six
+Power                    28.47 mW (P-SO)              180.2 mW with the six
                                                       partitions (T-SO)
-Current at 0.70 V        40.7 mA                      257.3 mA
+Current at 0.70 V        40.7 mA                      257.4 mA
 Share of the 2% drop     1.2%                         0.8%
 Drop on VDD              0.81% (P-SO)                 0.53% (T-SO)
 Drop on VSS              0.82% (P-SO)                 0.63% (T-SO)
@@ -416,11 +420,20 @@ Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
 ``ecrx_port``  func   FF      158.2        156.3       6.3          6.3
 ``ecrx_port``  shift  SS      3,714.3      3,714.3     25.0         25.0
 ``ecrx_port``  shift  FF      3,843.7      3,841.8     6.3          6.3
-``ecrx_top``   func   SS      23.1         23.1        15.9         15.9
-``ecrx_top``   func   FF      219.5        223.8       10.0         10.0
-``ecrx_top``   shift  SS      2,869.1      2,869.1     15.9         15.9
-``ecrx_top``   shift  FF      3,380.6      3,385.0     10.0         10.0
+``ecrx_top``   func   SS      13.1         29.6        18.7         18.7
+``ecrx_top``   func   FF      213.1        222.1       9.8          9.8
+``ecrx_top``   shift  SS      2,865.8      2,865.8     18.7         18.7
+``ecrx_top``   shift  FF      3,373.2      3,382.2     9.8          9.8
 =============  =====  ======  ===========  ==========  ===========  ==========
+
+On the rebuilt top the check fails on setup: -16.5 ps at func SS and -9.0 ps
+at FF against sign-off, outside the 5 ps tolerance. The worst path of the
+handed-over files at SS is the output ``isp5_data[5]``, which the last slew
+pass lengthened by two buffers, timed against the reference register
+latency that the handed-over constraints fix (483.9 ps at SS). Why sign-off
+reads 16.5 ps more on it was not found in this pass; until it is, setup at
+the top's output ports from the handed-over constraints is the lower figure.
+Hold agrees to 0.0 ps.
 
 11. Estimates
 =============
@@ -461,19 +474,27 @@ The block relies on the conditions below, which lie outside it.
 ==============
 
 The open items are given in the table below, each with its figure and run.
-The block is not signed off: both levels pass the sign-off command, but two
-of the project's own checks fail, and no release run was made.
+The block at this commit passes every project check of ``make signoff`` on
+a build from the top's global route, and the partition passes the sign-off
+command, but the top fails its routing and DRC checks (below), and the build
+is not a clean checkout: the block is not signed off. Release 1.0 (commit
+``391beb8``) is not signed off either: both levels pass the sign-off
+command there, but it fails the top's trunk share and the repair's wire
+comparison, which this commit closes.
 
 =========================================  =====================================================
 Item                                       State
 =========================================  =====================================================
-Clock trunk wire below the trunk layers    top 15.12% below M6 (T-CT) against 5%, on the
-                                           stock route; the partition, with its trunk
-                                           routed first, is at 3.40% (P-CT)
-Routed repair's wire comparison            the repair's detailed route moved the wires of 15
-                                           nets that it did not touch (``top-eco4``)
-Release                                    no ``make signoff`` from a clean checkout and no
-                                           release is marked
+Hand-off check of the top                  setup 16.5 ps below sign-off at func SS and
+                                           9.0 ps at FF (section 10); ``make handoff``
+                                           fails on it
+Top routing and DRC                        18 corner-spacing markers of sign-off's routing
+                                           check (M2 7, M3 10, M4 1) and 15 of the deck
+                                           (M2.S.6 6, M3.S.6 9), T-SO, each between a net
+                                           that the repair routed again and a held net:
+                                           the router does not hold new wires to corner
+                                           spacing against special-net shapes
+Release of this commit                     no ``make signoff`` from a clean checkout of it
 Keep-out in the top's abstract             the LEF blocks the keep-out with the rest of the
                                            outline (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)

@@ -161,3 +161,24 @@ SS, as before. The failing cases:
 The repaired top's netlist now keeps its tie cells (run record *ecrx_top
 rebuilt on the partition with its trunk route*, section 1); the hand-off's
 netlists, written by ``flow/handoff/netlists.tcl``, had always kept them.
+
+7. Run on the top rebuilt with its trunk route
+==============================================
+
+``make handoff`` on ``port-final3`` and ``top-eco-slew2`` (after
+``top-signoff6``): the partition's check passed as before; the top's failed
+on setup, in ps:
+
+======  ======  =====  ==========  ========  ==========
+Mode    Corner  Check  Views       Sign-off  Difference
+======  ======  =====  ==========  ========  ==========
+func    SS      setup  13.1        29.6      -16.5
+func    FF      setup  213.1       222.1     -9.0
+shift   FF      setup  3,373.2     3,382.2   -9.0
+======  ======  =====  ==========  ========  ==========
+
+Hold and shift SS setup agree to 0.0 ps. The views' worst SS path is the
+output ``isp5_data[5]`` through the two buffers of the last slew pass,
+against the reference latency that the handed-over constraints fix at
+483.9 ps. The cause of the difference to sign-off was not found in this
+pass, and ``make handoff`` fails on it.

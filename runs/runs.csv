@@ -63,3 +63,24 @@ flat-eco2,ecrx_top,flat,15.7,0.0,6.3,,,,"flat timing of top-eco4 with port-final
 top-signoff4,ecrx_top,signoff,23.1,,10.0,,0,,"make top-signoff on top-eco4 after the clocks and ir rows were removed, 25.3 min on 12 jobs: SIGNOFF PASS, 29 passed; setup +23.1 ps at SS, hold +10.0 ps at FF, clock slew 49.0 ps at TT, static drop 0.53% VDD and 0.63% VSS, 180.1 mW, clock skew 113.5 ps, 0 judged DRC markers"
 port-release1,ecrx_port,signoff,28.8,,6.3,,0,,"signoff run signoff/ecrx_port.toml --release on port-final3, 9.0 min on 8 jobs: SIGNOFF PASS ecrx_port, 29 passed (record 16 of 16 against runs/signoff.csv); not a clean-checkout run"
 top-release1,ecrx_top,signoff,23.1,,10.0,,0,,"signoff run signoff/ecrx_top.toml --release on top-eco4, 24.8 min on 12 jobs: SIGNOFF PASS ecrx_top, 30 passed; the project's own pending rows (top trunk, wire comparison) are not sign-off items; not a clean-checkout run"
+top-trunk-trial2,ecrx_top,trunk,,,,,0,,"trial on a copy of top-grt5: the top's 177 trunk nets alone, global route on M6-M7 only (one overflow on M7, accepted), detailed route on M2-M7 with no obstruction; 5.41% of trunk wire below M6 (365.1 of 6745.9 um); the stock route's guides had kept the nets into clock gates on M4 and M5"
+top-trunk-trial3,ecrx_top,trunk,,,,,0,,"as top-trunk-trial2 with each guide below M6 cut to a window around the net's pins (0.1 um; M5 0.8 um along): 4.11% below M6 (277.5 of 6744.0 um), 0 violations after two iterations, 9.5 min on 6 threads"
+eco-route-trial1,ecrx_top,eco,,,,,,,"eco_route.py on the repaired database of the func_FF pass of top-eco4 (1,140 touched nets, 53,459 held as special wires): guides of held nets stopped the router (DRT-0218); after clearing them, 236 -> 11 violations stuck at M2 shorts with held nets, stopped; writing access points crashed the router until the flow's stored ones were cleared"
+eco-route-trial2,ecrx_top,eco,,,,,0,,"eco_route.py as in the flow: attempt 1 left 10 violations, each against a held net; the 10 nets were released and attempt 2, in a session of its own, routed 1,150 nets with 0 violations; a second route in the same session had stopped with DRT-0218 on the released nets"
+top-grt6,ecrx_top,grt,-31.6,,11.7,0,,7388.0,"global route as top-grt5 (5.35% usage, no overflow; isp_ready at -31.6 ps on the flow's constraints), then top_trunk_route.py: the trunk routed alone on M6-M7 with pin windows and kept as FIXED wire, 4.11% below M6, 0 violations, 4 threads"
+top-route4,ecrx_top,route,,,,,0,,"detailed route of the signal nets around the fixed trunk, 20.2 min on 12 threads (the release run was stopped meanwhile), 10,747 violations after the first iteration, 0 at the end"
+top-finish4,ecrx_top,finish,29.8,0.0,1.5,,,7388.0,"sign-off constraints, one corner a session: SS setup +29.8 ps (top-finish3 +21.7), SS hold +9.3 ps, FF hold +1.5 ps (top-finish3 -0.5), 1 slew miss at SS; trunk 4.11% below M6 on the finished top"
+top-eco5,ecrx_top,eco,30.0,0.0,10.1,,0,7433.8,"make top-eco with eco_route.py: passes func_SS 43 cells, shift_SS 0, shift_FF 22, func_FF 553; attempt 1 left 5 violations (64 iterations), 5 held nets released, attempt 2 routed 1,245 nets with 0; SS hold +18.7 ps, FF hold +10.1 ps; one data slew miss, wire18913/A 133 ps at SS (a new BUFx2 driving 83 um of M2 and M3)"
+top-eco-slew1,ecrx_top,eco,29.5,0.0,10.1,,0,7433.8,"make top-eco-slew: repair_design on top-eco5's extracted parasitics, 1 cell resized, 5 buffers, 10 nets; 1 held net released, 11 nets routed with 0 violations; no slew miss at SS or FF; 53,433 cells"
+make-signoff2,both,signoff,,,,,,,"make signoff on the rebuilt top (flow of commit 2013498) and port-final3, 31 min: ecrx_port SIGNOFF PASS (port-signoff4, 28 passed); top-signoff killed by the out-of-memory killer with three sign-off runs on the machine; wire comparison PASS (0 untouched nets moved, 631 touched routed again, 623 new); top trunk 4.11% below M6 (pass); partition trunk, floorplan checks, SLVT 18.8% and 27.7%, reset simulation 33 of 33, scan flush of 4 and 29 chains, flat timing all PASS"
+port-signoff4,ecrx_port,signoff,28.8,,6.3,,0,,"sign-off of port-final3 within make-signoff2: SIGNOFF PASS, 28 passed; figures as port-signoff3"
+flat-eco3,ecrx_top,flat,9.7,0.0,3.7,,,,"flat timing of top-eco-slew1 with port-final3 within make-signoff2: PASS; func SS setup 9.7 ps, func FF hold 6.3 ps, shift SS setup 2572.3 ps, shift FF hold 3.7 ps; 29 excepted endpoints, none unconstrained"
+release1,both,signoff,,,,,,,"make signoff from a clean clone of commit 391beb8 with build/ empty: 3 h 13 min wall time, of which 22.5 min stopped by SIGSTOP for another run's route; outer make killed at about 03:12 by a mistaken pkill, the inner make ran every top target; ecrx_port SIGNOFF PASS (28), ecrx_top SIGNOFF PASS (29), flat timing, scan flush, reset simulation, SLVT, floorplan checks and partition trunk pass; top trunk 15.12% and wire comparison (15 nets) FAIL; figures equal to port-signoff3, top-signoff4 and flat-eco2"
+port-release2,ecrx_port,signoff,28.8,,6.3,,0,,"signoff run signoff/ecrx_port.toml --release -j 4 on the release1 checkout, 15.1 min: SIGNOFF PASS ecrx_port, 29 passed (record 16 of 16)"
+top-release2,ecrx_top,signoff,23.1,,10.0,,0,,"signoff run signoff/ecrx_top.toml --release -j 8 on the release1 checkout, 38.6 min beside other runs: SIGNOFF PASS ecrx_top, 30 passed; the two project checks that fail in release1 are not sign-off items"
+top-signoff5,ecrx_top,signoff,,,,,,,"make top-signoff on top-eco-slew1, run alone after make-signoff2: lvs FAIL on one short, clk_tap_8_out to u_scheduler/net16086 on M2 (a fixed trunk wire over the access via of u_scheduler/_2562_ A, which the router did not report); every check that ended passed (slack, electrical, clocks, ir, rtl, gatesim, power, sdc); stopped after 13 min to repair the short"
+top-eco-slew2,ecrx_top,eco,29.6,0.0,9.8,,0,7433.8,"make top-eco-slew with trunk_shorts.py: the slew pass as in top-eco-slew1 (10 nets) and clk_tap_8_out, whose fixed M2 wire touched u_scheduler/net16086, routed again; 1 held net released (net18932), 12 nets routed with 0 violations; no slew miss; 11.3 min"
+top-checks1,ecrx_top,checks,,,,,,,"make -k top-eco-wires top-clock-trunk slvt scan_flush_top flat_timing on top-eco-slew2, 12.7 min: wire comparison PASS (0 of 53,352 untouched nets moved, 632 touched routed again, 623 new); top trunk 280.9 of 6743.2 um below M6, 4.17% (pass); SLVT 27.7%; scan flush of 29 chains PASS; flat timing PASS (flat-eco4)"
+flat-eco4,ecrx_top,flat,9.6,0.0,3.8,,,,"flat timing of top-eco-slew2 with port-final3 within top-checks1: PASS; func SS setup 9.6 ps, func FF hold 6.3 ps, shift SS setup 2572.5 ps, shift FF hold 3.8 ps; 29 excepted endpoints, none unconstrained"
+top-signoff6,ecrx_top,signoff,29.6,,9.8,,15,,"make top-signoff on top-eco-slew2, alone, 27.5 min: SIGNOFF FAIL, 27 passed; failed routing (18 corner-spacing markers: M2 7, M3 10, M4 1) and drc (M2.S.6 6, M3.S.6 9), each between a net that the held-net repair routed again and a held net; lvs clean; setup +29.6 ps at SS, hold +18.7 ps at SS and +9.8 ps at FF, shift setup +2.87 ns, clock slew 48.6 ps at TT, worst data slew 105.9 ps, static drop 0.53% VDD and 0.63% VSS, 180.2 mW, clock skew 115.4 ps"
+handoff3,both,handoff,,,,,,,"make handoff on port-final3 and top-eco-slew2: partition view check PASS; top FAIL on setup, views against sign-off -16.5 ps at func SS (13.1 against 29.6, worst at output isp5_data[5]), -9.0 ps at func and shift FF; hold equal"

@@ -1,0 +1,106 @@
+.. ----------------------------------------------------------------------------
+.. release.rst    Run record: make signoff from a clean checkout, release 1.0
+.. ----------------------------------------------------------------------------
+
+=======================================================
+Release 1.0: make signoff from a clean checkout
+=======================================================
+
+1. Run (release1)
+=================
+
+Commit ``391beb8`` was cloned afresh, with ``build/`` a link to an empty
+folder, and ``make signoff`` was run in it with the machine's tools and the
+thread counts that the makefiles fix. It started at 00:24:05 UTC and its
+last target ended at 03:37:01 UTC, 3 h 13 min of wall time. Two events in
+it are recorded here as they happened:
+
+- From 01:44:32 to 02:07:00 (22.5 minutes) the run was stopped with
+  SIGSTOP, between the top's detailed route and its finishing stage, while
+  the detailed route of another run needed the memory; it then went on. The
+  run was therefore 2 h 50 min at work. The stop falls inside the
+  ``top-route`` stage's recorded 2,496 s.
+- At about 03:12 UTC a process kill that was meant for another run
+  (``pkill -f "make signoff"``) ended the run's wrapper shell and its outer
+  make, during the top's sign-off. The inner make of the top's targets,
+  which the outer one had started, kept running and ran every target to its
+  end. The outer make's exit status was therefore not printed; the verdicts
+  below are read from the run's log, target by target.
+
+Stage times from the run's log: partition synthesis 52 s, floorplan 35 s,
+placement 129 s, clock tree 80 s, global route 364 s, detailed route 767 s,
+finishing 114 s, views 60 s; top synthesis 87 s, floorplan 66 s, placement
+279 s, clock tree 326 s, global route 802 s, detailed route 2,496 s (with the
+stop), finishing 421 s, routed repair 2,590 s, hand-off views 113 s.
+
+2. Verdicts
+===========
+
+==========================  =====================================================
+Target                      Result
+==========================  =====================================================
+``signoff_port``            ``SIGNOFF PASS ecrx_port: 28 passed``
+``clock_trunk``             pass, 3.40% of the partition's trunk below M5
+``check_floorplan``         all targets met
+``scan_flush`` (partition)  PASS, 4 chains of 4,828 scan flops
+``top-signoff``             ``SIGNOFF PASS ecrx_top: 29 passed``
+``top-eco-wires``           FAIL: 15 untouched nets whose wires changed
+``top-clock-trunk``         FAIL: 1,028.3 um, 15.12% below M6 (limit 5%)
+``check_top_floorplan``     all targets met
+``slvt``                    pass, partition 18.8%, top 27.7% (limit 32%)
+``reset_sim``               PASS, 33 control outputs known after reset
+``scan_flush_top``          PASS, 29 chains of 36,436 scan flops
+``flat_timing``             PASS: func SS setup +15.7 ps, func FF hold +6.3 ps,
+                            shift SS setup +2,575.7 ps, shift FF hold +6.3 ps
+==========================  =====================================================
+
+``make signoff`` therefore fails on two of the project's checks, as the
+README said of this commit before the run.
+
+Figures of the two sign-off runs (``report.json`` of each):
+
+==========================  ==============  ==============
+Figure                      ecrx_port       ecrx_top
+==========================  ==============  ==============
+Setup WNS, func SS, ps      +28.8           +23.1
+Hold WNS, func FF, ps       +6.3            +10.0
+Setup WNS, shift SS, ps     +3,714.3        +2,869.1
+Static drop, %              0.82            0.63
+Power, mW                   28.47           180.15
+Placed cells                25,249          53,425
+Judged DRC markers          0               0
+==========================  ==============  ==============
+
+These equal the figures of the runs on the built tree of the same flow
+inputs (``port-signoff3``, ``top-signoff4``, ``flat-eco2``), and the two
+failing checks give the same figures as before, net for net: the build
+repeats.
+
+3. Release bars
+===============
+
+``signoff run signoff/NAME.toml --release`` was then run on the same
+checkout, each level with its own ``--out``:
+
+- ``ecrx_port`` (``-j 4``, 15.1 minutes, ``port-release2``) printed
+  ``SIGNOFF PASS ecrx_port: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``, the record item comparing 16 of 16 figures
+  against ``runs/signoff.csv``.
+- ``ecrx_top`` (``-j 8``, 38.6 minutes beside other runs, ``top-release2``)
+  printed ``SIGNOFF PASS ecrx_top: 30 passed; not applicable: frozen,
+  antenna, rebuilt, faults``.
+
+The release bars judge the sign-off items only. The project's two failing
+checks stood in ``signoff/pending`` as project rows, which the command does
+not judge, so these verdicts do not make release 1.0 signed off.
+
+4. Release 1.0
+==============
+
+Release 1.0 is commit ``391beb8``. It is not signed off: both levels pass
+the sign-off command, and every project check passes except the top's clock
+trunk share and the routed repair's wire comparison. Both pass after the
+release, on main (run record *ecrx_top: trunk route on M6 and M7, repair
+with held nets*), but the top rebuilt there fails sign-off's routing and
+DRC checks on corner spacing, and no run from a clean checkout was made of
+that commit.

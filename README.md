@@ -19,60 +19,75 @@ in `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off. The sign-off command passes on both levels:
-`ecrx_port` (SIGNOFF PASS, run `port-signoff3`) and `ecrx_top` on its
-routed repair (SIGNOFF PASS, run `top-signoff4`). Flat timing of the top
-with its six partitions passes in both modes at SS and FF (`flat-eco2`), as
-do the scan flush, the reset simulation, the SLVT share and the floorplan
-checks. Two of the project's own checks still fail, so `make signoff`
-fails: the top's clock spine has 15.12% of its wire below M6 against the
-specification's 5%, and the routed repair's wire comparison finds 15 nets
-that the repair did not touch but whose wires the router moved. The
-command's release bars pass on both levels of this build (`port-release1`,
-`top-release1`), but no run of `make signoff` from a clean checkout was
-made, and release 1.0 is not marked. The RTL is frozen at commit `69c1eca` (design
-plan, section 11).
+Release 1.0 is commit `391beb8`. `make signoff` was run on it from a clean
+checkout with `build/` empty (`release1`, 3 h 13 min of wall time, run
+record *Release 1.0: make signoff from a clean checkout*): both levels passed the sign-off command
+(SIGNOFF PASS), and so did every project check but two, the top's clock
+trunk share (15.12% below M6 against the specification's 5%) and the routed
+repair's wire comparison (15 untouched nets moved). Release 1.0 is therefore
+not signed off. The command's release bars on that checkout printed
+`SIGNOFF PASS ecrx_port: 29 passed` and `SIGNOFF PASS ecrx_top: 30 passed`.
 
-The run records of this pass are `runs/ecrx_top/closure_rebuild.rst` (the
-causes found and fixed, the rebuild of both levels, sign-off and the
-project's checks) and `runs/ecrx_top/closure.rst` (the pass before it).
+After the release, main closes both items on a rebuild of the top from
+its global route (run record *ecrx_top: trunk route on M6 and M7, repair
+with held nets*): the
+top's trunk is routed alone on M6 and M7 ahead of the signal nets (4.17%
+below M6), and the routed repair routes its nets with every untouched net
+held as special wires (0 untouched nets moved), with a last slew pass on its
+extracted parasitics and a new route of any trunk net whose fixed wire
+touches another net. On that build every project check passes
+(`make-signoff2`, `top-checks1`) and `ecrx_port` passes the sign-off
+command (`port-signoff4`), but `ecrx_top` fails its `routing` and `drc`
+checks (`top-signoff6`, SIGNOFF FAIL, 27 passed): 18 corner-spacing
+markers of the routing check and 15 corner-to-corner spacing markers of the
+deck, each between a net that the repair routed again and a held one, since
+the detailed router does not hold its new wires to corner spacing against
+special-net shapes. Both items stand in `signoff/pending`, and main is not
+signed off either. The top's hand-off check also fails on that build: its
+views read setup 16.5 ps below sign-off at func SS (`handoff3`). The RTL is
+frozen at commit `69c1eca` (design plan, section 11).
 
 The figures below come from the runs named in the last column, recorded in
-`runs/runs.csv`. Both levels were built in stages from the flow inputs of
-commit `da2da5f`, the partition from its clock tree and the top from
-synthesis, and `make signoff` ran on that build (`make-signoff1`, 47 min);
-the trunk figures come from the reports of commit `4f2aadc`, which time
-each corner in a session of its own. `runs/signoff.csv` holds the figures
-that each level's sign-off run wrote with `--record`.
+`runs/runs.csv`: the partition of `port-final3` (built from the flow inputs
+of commit `da2da5f`, unchanged since) and the top rebuilt from its global
+route on the flow of commit `bdd8907`. `make signoff` ran on the build of
+commit `2013498` (`make-signoff2`, 31 min); its top sign-off was ended by
+the kernel's out-of-memory killer while three sign-off runs shared the
+machine, and a sign-off run alone (`top-signoff5`) then found one LVS
+short, which commit `bdd8907` repairs in the last slew stage
+(`top-eco-slew2`). The top's sign-off (`top-signoff6`) and its checks
+(`top-checks1`) ran again on that result. `runs/signoff.csv` holds the
+figures that each level's sign-off run wrote with `--record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.8 ps; top: +23.1 ps; flat: +15.7 ps | `port-signoff3`, `top-signoff4`, `flat-eco2` |
-| Hold at SS and FF | no negative slack | partition: +25.0 ps at SS, +6.3 ps at FF; top: +15.9 ps at SS, +10.0 ps at FF in both modes; flat: +6.3 ps at FF | `port-signoff3`, `top-signoff4`, `flat-eco2` |
-| Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: +2.87 ns; flat: +2.58 ns, scan enable included | `port-signoff3`, `top-signoff4`, `flat-eco2` |
-| Clock slew at registers (TT) | 60 ps | partition: 56.8 ps; top: 49.0 ps | `port-signoff3`, `top-signoff4` |
-| Data slew | 110 ps | partition: no violation; top: no violation, worst 105.9 ps at SS | `port-signoff3`, `top-signoff4` |
+| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.8 ps; top: +29.6 ps; flat: +9.6 ps | `port-signoff4`, `top-signoff6`, `flat-eco4` |
+| Hold at SS and FF | no negative slack | partition: +25.0 ps at SS, +6.3 ps at FF; top: +18.7 ps at SS, +9.8 ps at FF in both modes; flat: +3.8 ps at FF | `port-signoff4`, `top-signoff6`, `flat-eco4` |
+| Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: +2.87 ns; flat: +2.57 ns, scan enable included | `port-signoff4`, `top-signoff6`, `flat-eco4` |
+| Clock slew at registers (TT) | 60 ps | partition: 56.8 ps; top: 48.6 ps | `port-signoff4`, `top-signoff6` |
+| Data slew | 110 ps | partition: no violation; top: no violation, worst 105.9 ps at SS | `port-signoff4`, `top-signoff6` |
 | Clock trunk wire below M5 (partition) | at most 5% | 3.40%, the trunk routed ahead of the signal nets | `make clock_trunk` on `port-final3` |
-| Clock trunk wire below M6 (top) | at most 5% | 15.12%, not met (stock route) | `make top-clock-trunk` on `top-eco4` |
-| SLVT share | at most 32% | partition 18.8%, top 27.7% | `make slvt` on `port-final3` and `top-eco4` |
-| Starting utilization (partition) | 52% | 52.0%, 55.0% after routing | `make check_floorplan`, `port-signoff3` |
+| Clock trunk wire below M6 (top) | at most 5% | 4.17%, the trunk routed ahead of the signal nets | `make top-clock-trunk` on `top-eco-slew2` |
+| SLVT share | at most 32% | partition 18.8%, top 27.7% | `make slvt` on `port-final3` and `top-eco-slew2` |
+| Starting utilization (partition) | 52% | 52.0%, 55.0% after routing | `make check_floorplan`, `port-signoff4` |
 | Keep-out gap under the northeast corner | at least 20 um | met | `make check_top_floorplan` on `top-place6` |
 | Channels between partitions | at most 12 um | met | `make check_top_floorplan` on `top-place6` |
-| Routing layers | partition M1-M6, top M1-M7 | both routed with no router marker | `port-signoff3`, `top-signoff4` |
-| Static IR drop | partition 1.2%, top 0.8% | partition 0.81% VDD, 0.82% VSS; top 0.53% VDD, 0.63% VSS | `port-signoff3`, `top-signoff4` |
-| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 0 judged markers (409,744 in 19 rules that stock blocks break too), LVS traced clean | `port-signoff3`, `top-signoff4` |
-| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists | `make-signoff1` |
-| Control outputs after reset | none unknown | 33 of 33 known | `make-signoff1` |
-| Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-signoff4` |
-| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 11 and 16 | `top-signoff4`, `port-signoff3` |
-| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-signoff4` |
-| Mutants | 85% and 70% | partition 86.7% and 85.0%; top 93.3% and 95.0% | `port-signoff3`, `top-signoff4` |
-| Power | reported, no limit | partition 28.47 mW; top 180.1 mW with its six partitions | `port-signoff3`, `top-signoff4` |
-| Cells | plan: 22,000 a partition, 24,000 top | 25,249 a partition, 53,425 top (after the routed repair) | `port-final3`, `top-eco4` |
+| Routing layers | partition M1-M6, top M1-M7 | partition routed with no marker; top: 18 corner-spacing markers of sign-off's routing check (open) | `port-signoff4`, `top-signoff6` |
+| Static IR drop | partition 1.2%, top 0.8% | partition 0.81% VDD, 0.82% VSS; top 0.53% VDD, 0.63% VSS | `port-signoff4`, `top-signoff6` |
+| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 15 judged markers (M2.S.6 6, M3.S.6 9, corner-to-corner spacing, open) besides 409,760 in 19 rules that stock blocks break too; LVS traced clean | `port-signoff4`, `top-signoff6` |
+| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists | `make-signoff2`, `top-checks1` |
+| Control outputs after reset | none unknown | 33 of 33 known | `make-signoff2` |
+| Routed repair's untouched nets | keep their wires | 0 of 53,352 moved; 632 touched nets routed again, 623 new | `top-checks1` |
+| Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-signoff6` |
+| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 11 and 16 | `top-signoff6`, `port-signoff4` |
+| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-signoff6` |
+| Mutants | 85% and 70% | partition 86.7% and 85.0%; top 93.3% and 95.0% | `port-signoff4`, `top-signoff6` |
+| Power | reported, no limit | partition 28.47 mW; top 180.2 mW with its six partitions | `port-signoff4`, `top-signoff6` |
+| Cells | plan: 22,000 a partition, 24,000 top | 25,249 a partition, 53,433 top (after the routed repair) | `port-final3`, `top-eco-slew2` |
 
 | Closed | Open |
 |---|---|
-| sign-off of both levels (SIGNOFF PASS); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; partition trunk share; the routed repair from end to end in `make` | top clock trunk share; the routed repair's wire comparison; `make signoff` from a clean checkout, the release run and release 1.0 |
+| sign-off of the partition (SIGNOFF PASS); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires; `make signoff` from a clean checkout and release 1.0 (not signed off) | the top's `routing` and `drc` checks (18 and 15 corner-spacing markers after the held-net repair route); the top's hand-off check (setup 16.5 ps below sign-off); `make signoff` from a clean checkout of main |
 
 ## Tools
 
@@ -92,9 +107,10 @@ machine image.
 | `make tech` | derate and limit file and Liberty copies in `build/tech/` |
 | `make synth floorplan place cts grt route finish` | partition stages, each redone when its inputs' content changes |
 | `make views` | partition hand-off views: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | top stages |
-| `make top-eco` | repair of hold, slew and port buffers on the finished top, one mode and corner a session, with a detailed route of only the changed nets; its result, the flow variant `eco`, is what the hand-off, the checks and sign-off read |
-| `make top-eco-wires` | the routed repair's wire comparison: every net that the repair did not touch must keep its wires (failing case `make test_wire_digest`) |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | top stages; `top-grt` ends with the clock trunk's own route on M6 and M7 (`top_trunk_route.py`), kept as fixed wire |
+| `make top-eco` | repair of hold, slew and port buffers on the finished top, one mode and corner a session; the changed nets are routed with every other net held as special wires (`eco_route.py`) |
+| `make top-eco-slew` | a last slew pass on the repair's extracted parasitics, with every trunk net whose fixed wire touches another net's shape routed again (`trunk_shorts.py`), routed the same way; its result, the flow variant `eco_slew`, is what the hand-off, the checks and sign-off read |
+| `make top-eco-wires` | the routed repair's wire comparison: every net that the two repair stages did not touch must keep its wires (failing case `make test_wire_digest`) |
 | `make top-handoff` | top hand-off views, as for the partition |
 | `make handoff` | both levels' views, collected with a manifest into `build/handoff/`, and timed again against sign-off (`make handoff_check`, failing case `make test_handoff_check`) |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
@@ -115,6 +131,6 @@ Each open target stands in `signoff/pending` with its figure.
 
 | Item | State |
 |---|---|
-| Top clock spine below M6 | 15.12% against 5% on the stock route (`top-eco4`); the partition's trunk route, tried on a copy of the top's global route, took 13.3 minutes for the router's first iteration with 1,482 violations and was stopped in the second |
-| Routed repair's wire comparison | the detailed route of its 615 new and 525 changed nets moved the wires of 15 of the 53,459 untouched ones; `make top-eco-wires` fails, and with it `make signoff` |
-| Release 1.0 | `signoff run --release` passes on both levels on this build (`port-release1`, `top-release1`), but `make signoff` from a clean checkout with `build/` empty was not run, and `make signoff` fails on the two items above; no release is marked |
+| Top routing and DRC checks | 18 corner-spacing markers of the routing check (M2 7, M3 10, M4 1) and 15 of the deck (M2.S.6 6, M3.S.6 9) on `top-eco-slew2`, each between a net that the repair routed again and a held net; the router does not check corner spacing against special-net shapes (`top-signoff6`) |
+| Hand-off check of the top | on `top-eco-slew2` the views' setup reads 16.5 ps below sign-off at func SS and 9.0 ps at FF (tolerance 5 ps), worst at the output `isp5_data[5]`; `make handoff` fails on it (run record *Hand-off files and their check*, section 7) |
+| Release of main | release 1.0 (`391beb8`) fails the two checks that main closes; main was built from the top's global route, not from a clean checkout |
