@@ -68,8 +68,9 @@ File                      Content
 ``LEVEL.spef``            parasitics, one file for SS, TT and FF, since the
                           kit has one RC rule set
 ``LEVEL_<corner>.lib``    timing model of ``func`` at SS, TT and FF
-``LEVEL_<mode>.sdc``      constraints of ``func`` and ``shift`` as timed on the
-                          routed tree
+``LEVEL_<mode>_<corner>.sdc``
+                          constraints of ``func`` and ``shift`` as timed on the
+                          routed tree at SS, TT and FF
 ``tech/derate.tcl``       derates and transition limits of ``make tech``
 ``tech/liberty.mk``       Liberty lists of ``make tech`` by corner
 ``MANIFEST.txt``          each file's kind, corner or mode, size, sha256 and
@@ -233,7 +234,8 @@ arcs.
 
 Each input and output delay counts from the mean clock arrival at the
 level's registers. In the handed-over constraints this is a reference
-register, the one nearest the mean at SS, named with ``-reference_pin``. The
+register, the one nearest the mean at the file's corner, named with
+``-reference_pin``; it differs by corner, so each corner has its own file. The
 constraints drive every input from a ``BUFx4`` cell and load every output
 with 10 fF. The budgets of the top by mode are given in the table below.
 
@@ -402,7 +404,7 @@ input, its TT and FF views at an ideal input. Setup into the partition is
 therefore not optimistic for inputs driven at up to 60 ps at SS, and hold is
 not optimistic at FF for any drive. Written at an ideal input, the SS view
 had read 16 to 20 ps less setup need on every input. For ``shift`` at the chip level, time the
-netlist with its SPEF and ``LEVEL_shift.sdc``. Sign-off judged the
+netlist with its SPEF and ``LEVEL_shift_<corner>.sdc``. Sign-off judged the
 partition's views (run T-SO reads them) but not the top's.
 
 The hand-off check (HC) reads each level's handed-over netlist, SPEF and

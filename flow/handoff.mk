@@ -23,18 +23,21 @@ handoff:
 	$(MAKE) --no-print-directory handoff-collect
 
 # Copies, netlists, constraints and manifest of one level: name, views folder,
-# final database, and the partition's Liberty at SS for the top. The
-# constraints of each mode are written at SS, where the port budgets choose
-# their reference register.
+# final database, and the partition's Liberty for the top, with CORNER in its
+# name. The constraints are written for each mode and corner, since the port
+# budgets take as their reference the register nearest the mean clock arrival,
+# which differs by corner (at FF of top-eco-slew2, another register, 9 ps
+# earlier than the one chosen at SS), and sign-off chooses it at each corner.
 define handoff_level
 	rm -rf $(HANDOFF_BUILD)/$(1) && mkdir -p $(HANDOFF_BUILD)/$(1)/tech $(HANDOFF_LOGS)
 	cp $(foreach suffix,.gds .lef .spef _SS.lib _TT.lib _FF.lib,$(2)/$(1)$(suffix)) $(HANDOFF_BUILD)/$(1)/
 	cp $(TECH_DIR)/derate.tcl $(TECH_DIR)/liberty.mk $(HANDOFF_BUILD)/$(1)/tech/
 	FINAL_ODB=$(3) LOGIC_NETLIST=$(HANDOFF_BUILD)/$(1)/$(1).v PHYSICAL_NETLIST=$(HANDOFF_BUILD)/$(1)/$(1)_physical.v \
 	  $(OPENROAD) -no_splash -threads 1 -exit flow/handoff/netlists.tcl > $(HANDOFF_LOGS)/$(1)_netlists.log 2>&1
-	$(foreach mode,func shift,MODE=$(mode) CORNER_LIBS="$(TECH_LIB_SS) $(4)" FINAL_ODB=$(3) FINAL_SPEF=$(2)/$(1).spef \
-	  MODE_SDC=constraints/$(1)_$(mode).sdc HANDOFF_SDC=$(HANDOFF_BUILD)/$(1)/$(1)_$(mode).sdc \
-	  $(OPENROAD) -no_splash -threads 4 -exit flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/$(1)_$(mode).log 2>&1 &&) true
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,MODE=$(mode) \
+	  CORNER_LIBS="$(TECH_LIB_$(corner)) $(subst CORNER,$(corner),$(4))" FINAL_ODB=$(3) FINAL_SPEF=$(2)/$(1).spef \
+	  MODE_SDC=constraints/$(1)_$(mode).sdc HANDOFF_SDC=$(HANDOFF_BUILD)/$(1)/$(1)_$(mode)_$(corner).sdc \
+	  $(OPENROAD) -no_splash -threads 4 -exit flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/$(1)_$(mode)_$(corner).log 2>&1 &&)) true
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF_BUILD)/$(1) --views $(2) --odb $(3) \
 	  --constraints constraints --tech $(TECH_DIR) --stamps $(BUILD)/$(1) --signoff $(5) --kit $(KIT)
 endef
@@ -43,7 +46,7 @@ handoff-port:
 	$(call handoff_level,ecrx_port,$(PORT_VIEWS),$(PORT_RESULTS)/6_final.odb,,$(HANDOFF_PORT_SIGNOFF))
 
 handoff-top: handoff-port
-	$(call handoff_level,ecrx_top,$(TOP_HANDOFF),$(TOP_FINAL)/6_final.odb,$(HANDOFF_PORT)/ecrx_port_SS.lib,$(HANDOFF_TOP_SIGNOFF))
+	$(call handoff_level,ecrx_top,$(TOP_HANDOFF),$(TOP_FINAL)/6_final.odb,$(HANDOFF_PORT)/ecrx_port_CORNER.lib,$(HANDOFF_TOP_SIGNOFF))
 
 handoff-collect: handoff-top
 	@$(MAKE) --no-print-directory handoff_check
@@ -53,12 +56,10 @@ handoff-collect: handoff-top
 # ==============================================================================
 
 # Each level is timed from its hand-off files in sta, both modes at SS and FF,
-# and each WNS must lie within 5 ps of sign-off's. The hand-off SPEF holds the
-# values that sign-off extracted, and the cells have the same models, so at SS
-# the two agree exactly. At FF the port budgets still count from the register
-# chosen at SS, while sign-off chooses again. That moved the FF figures by up
-# to 2.2 ps (run record Hand-off files and their check), and 5 ps allows
-# about twice that.
+# each with the constraints written for its corner, and each WNS must lie
+# within 5 ps of sign-off's. The hand-off SPEF holds the values that sign-off
+# extracted, and the cells have the same models, so the two should agree
+# exactly; 5 ps allows for rounding in the written constraints and views.
 HANDOFF_TOLERANCE = 5
 HANDOFF_CHECK     = $(PYTHON) scripts/handoff_check.py --tolerance $(HANDOFF_TOLERANCE) --jobs 4
 
@@ -70,11 +71,11 @@ HANDOFF_TOP_VIEWS  = --cell ecrx_top --netlist $(HANDOFF_TOP)/ecrx_top.v --spef 
 .PHONY: handoff_check test_handoff_check
 handoff_check:
 	$(HANDOFF_CHECK) $(HANDOFF_PORT_VIEWS) --out $(HANDOFF_BUILD)/check/ecrx_port \
-	  $(foreach mode,func shift,--mode $(mode) $(HANDOFF_PORT)/ecrx_port_$(mode).sdc) \
+	  $(foreach mode,func shift,--mode $(mode) $(HANDOFF_PORT)/ecrx_port_$(mode)_{corner}.sdc) \
 	  --corner SS "$(TECH_LIB_SS)" --corner FF "$(TECH_LIB_FF)"; \
 	port=$$?; \
 	$(HANDOFF_CHECK) $(HANDOFF_TOP_VIEWS) --out $(HANDOFF_BUILD)/check/ecrx_top \
-	  $(foreach mode,func shift,--mode $(mode) $(HANDOFF_TOP)/ecrx_top_$(mode).sdc) \
+	  $(foreach mode,func shift,--mode $(mode) $(HANDOFF_TOP)/ecrx_top_$(mode)_{corner}.sdc) \
 	  --corner SS "$(TECH_LIB_SS) $(HANDOFF_PORT)/ecrx_port_SS.lib" \
 	  --corner FF "$(TECH_LIB_FF) $(HANDOFF_PORT)/ecrx_port_FF.lib" && exit $$port
 
@@ -83,14 +84,14 @@ handoff_check:
 test_handoff_check:
 	@mkdir -p $(HANDOFF_BUILD)/test
 	@if $(HANDOFF_CHECK) $(HANDOFF_TOP_VIEWS) --out $(HANDOFF_BUILD)/test/wrong_corner \
-	    --mode func $(HANDOFF_TOP)/ecrx_top_func.sdc --corner SS "$(TECH_LIB_SS) $(HANDOFF_PORT)/ecrx_port_FF.lib" \
+	    --mode func $(HANDOFF_TOP)/ecrx_top_func_SS.sdc --corner SS "$(TECH_LIB_SS) $(HANDOFF_PORT)/ecrx_port_FF.lib" \
 	    > $(HANDOFF_BUILD)/test/wrong_corner.txt 2>&1; then \
 	  echo "test_handoff_check: the partition's FF model at SS passed"; exit 1; \
 	fi
 	@grep "func SS: hold WNS .* outside the tolerance" $(HANDOFF_BUILD)/test/wrong_corner.txt \
 	  || { echo "test_handoff_check: the partition's FF model at SS failed for another reason"; exit 1; }
 	@if $(HANDOFF_CHECK) $(HANDOFF_TOP_VIEWS:$(HANDOFF_TOP)/ecrx_top.spef=$(HANDOFF_PORT)/ecrx_port.spef) \
-	    --out $(HANDOFF_BUILD)/test/other_spef --mode func $(HANDOFF_TOP)/ecrx_top_func.sdc \
+	    --out $(HANDOFF_BUILD)/test/other_spef --mode func $(HANDOFF_TOP)/ecrx_top_func_SS.sdc \
 	    --corner SS "$(TECH_LIB_SS) $(HANDOFF_PORT)/ecrx_port_SS.lib" \
 	    > $(HANDOFF_BUILD)/test/other_spef.txt 2>&1; then \
 	  echo "test_handoff_check: the partition's SPEF on the top passed"; exit 1; \

@@ -143,7 +143,8 @@ def main():
     parser.add_argument("--cell", required=True)
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--spef", required=True, type=Path)
-    parser.add_argument("--mode", nargs=2, action="append", metavar=("NAME", "SDC"), required=True)
+    parser.add_argument("--mode", nargs=2, action="append", metavar=("NAME", "SDC"), required=True,
+                        help="a mode and its constraints; {corner} in the path stands for the corner's name")
     parser.add_argument("--corner", nargs=2, action="append", metavar=("NAME", "LIBERTY"), required=True,
                         help="corner name and its Liberty files, space separated")
     parser.add_argument("--signoff", required=True, type=Path, help="the sign-off report.json of the level")
@@ -153,7 +154,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     args = parser.parse_args()
 
-    needed = [args.netlist, args.spef] + [Path(sdc) for _, sdc in args.mode]
+    needed = [args.netlist, args.spef] + [Path(sdc.replace("{corner}", corner))
+                                          for _, sdc in args.mode for corner, _ in args.corner]
     needed += [Path(lib) for _, libs in args.corner for lib in libs.split()]
     for path in needed:
         if not path.is_file():
@@ -167,7 +169,7 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        sessions = [pool.submit(run, args, mode, sdc, corner, libs)
+        sessions = [pool.submit(run, args, mode, sdc.replace("{corner}", corner), corner, libs)
                     for mode, sdc in args.mode for corner, libs in args.corner]
         results = {}
         for session in sessions:

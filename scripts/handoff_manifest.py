@@ -47,8 +47,9 @@ def files(level, views, odb, constraints, tech):
         (f"{level}.spef", "parasitics, one RC rule set", "SS TT FF", [spef]),
     ]
     rows += [(f"{level}_{corner}.lib", "timing model", corner, [views / f"{level}_{corner}.lib"]) for corner in CORNERS]
-    rows += [(f"{level}_{mode}.sdc", "constraints as timed on the routed tree", mode,
-              [odb, spef, constraints / f"{level}_{mode}.sdc"]) for mode in MODES]
+    rows += [(f"{level}_{mode}_{corner}.sdc", "constraints as timed on the routed tree, port budgets "
+              "from the register nearest the mean clock arrival at this corner", f"{mode} {corner}",
+              [odb, spef, constraints / f"{level}_{mode}.sdc"]) for mode in MODES for corner in CORNERS]
     rows += [("tech/derate.tcl", "derates and transition limits of make tech", "all", [tech / "derate.tcl"]),
              ("tech/liberty.mk", "Liberty lists of make tech, build paths", "SS TT FF", [tech / "liberty.mk"])]
     return rows
