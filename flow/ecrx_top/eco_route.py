@@ -11,14 +11,38 @@
 # shapes. The router then routes only the touched nets, around the held shapes.
 # Their wires are copied into a second copy of the repaired database, in which
 # no other net is changed, and that copy is written out.
+#
+# The router keeps its new wires clear of the held shapes for shorts and side
+# spacing, but not for the layers' corner spacing: on top-eco-slew2 sign-off
+# found 18 corner-spacing pairs, each of a net routed here and a held one.
+# So each route is followed by a check in a session of its own, on the
+# result with every net ordinary again: the router's own rule check
+# (check_drc) over the die. For each marker between two nets of which at
+# least one was routed or changed by the route before, those nets are routed
+# again in a further attempt, in which no net is held: every other net keeps
+# its wires as an ordinary net, so that the router keeps every rule against
+# it, and may route it again only where it must. Each net whose wires that
+# route changed is released: it is named as touched, and its new wires are
+# kept. Markers between unchanged nets alone stand in the finished top as
+# well (27 corner-spacing markers of the die check on top-finish) and are
+# left to sign-off. Three other ways did not converge on the top's repair
+# (top-eco6): releasing the held nets of corner pairs that a geometric test
+# found and routing every touched net again (152 pairs in the first
+# attempt, 271 in the second); routing both nets of each such pair again
+# with every other net held (112 nets gave 252 pairs); and, with the check's
+# markers, routing the new net again with its partner an ordinary net and
+# every other net held (23, 5 and 8 markers in three attempts, since the
+# router moved a third of the partners next to held shapes).
 
 import argparse
 import os
+import shutil
 import sys
 from pathlib import Path
 
 import odb
 from openroad import Design, Tech
+
 
 
 PIN_ACCESS_SETS = 4
@@ -189,49 +213,173 @@ def copy_wire(source, target):
 # Route
 # ==============================================================================
 
+def wire_shapes(wire):
+    """A wire's geometry, for telling whether the router changed it"""
+    return path_shapes(wire), sorted(raw_rects(wire))
+
+
+def marker_nets(report):
+    """Net names of each marker in a router or checker report"""
+    markers = []
+    for line in report.read_text().splitlines():
+        line = line.strip()
+        if line.startswith("srcs:"):
+            markers.append({word.removeprefix("net:") for word in line[len("srcs:"):].split()
+                            if word.startswith("net:")})
+    return markers
+
+
+def read_names(path):
+    return set(path.read_text().split()) if path.is_file() else set()
+
+
+def add_names(path, names):
+    with path.open("a") as record:
+        record.write("".join(f"{name}\n" for name in sorted(names)))
+
+
+class Files:
+    """The route's own files beside its output: for each attempt, the nets
+    that it changed, those to route again, and its check's markers"""
+
+    def __init__(self, out):
+        self.out = out
+
+    def named(self, kind, attempt=None):
+        tail = f"_{kind}" if attempt is None else f"_{kind}{attempt}"
+        suffix = ".odb" if kind == "attempt" else ".txt"
+        return self.out.with_name(f"{self.out.stem}{tail}{suffix}")
+
+
+def exec_phase(args, phase, attempt, odb_path):
+    sys.stdout.flush()
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__,
+                           "--odb", str(odb_path), "--touched", str(args.touched), "--out", str(args.out),
+                           "--report", str(args.report), "--layers", args.layers, "--threads", str(args.threads),
+                           "--iterations", str(args.iterations), "--attempts", str(args.attempts),
+                           f"--attempt={attempt}", f"--phase={phase}"])
+
+
+def check(args, files):
+    """The check after a route: markers of the router's rule check over the
+    die, on the routed database with every net ordinary"""
+    changed = read_names(files.named("changed", args.attempt))
+    again = read_names(files.named("again", args.attempt))
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(str(args.odb))
+    block = design.getBlock()
+    die = block.getDieArea()
+    report = files.named("check", args.attempt)
+    report.unlink(missing_ok=True)
+    tcl(design, f"set_thread_count {args.threads}")
+    tcl(design, f"drt::check_drc -box {{{die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}}} -output_file {report}")
+    if not report.is_file():
+        sys.exit(f"eco_route: the rule check wrote no report {report}")
+    markers = marker_nets(report)
+    acted = 0
+    for nets in markers:
+        if len(nets) != 2 or not nets & changed:
+            continue
+        acted += 1
+        for name in nets:
+            net = block.findNet(name)
+            if net is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
+                sys.exit(f"eco_route: marker net {name} is not a signal net of the database")
+            if name in changed:
+                again.add(name)
+    print(f"eco_route: check of attempt {args.attempt}: {len(markers)} markers over the die, "
+          f"{acted} between two nets of which the route changed one")
+    if not again:
+        shutil.copyfile(args.odb, args.out)
+        touched = read_names(args.touched)
+        print(f"eco_route: the {len(touched)} nets named as touched routed in {args.attempt} attempts; "
+              f"no other net changed")
+        return
+    if args.attempt == args.attempts:
+        sys.exit(f"eco_route: after attempt {args.attempt}, {len(again)} nets to route again (see {report})")
+    add_names(files.named("again", args.attempt), again)
+    print(f"eco_route: routing again: {' '.join(sorted(again))}")
+    exec_phase(args, "route", args.attempt + 1, args.odb)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True, type=Path, help="repaired database, touched nets without wires")
+    parser.add_argument("--odb", required=True, type=Path,
+                        help="repaired database, touched nets without wires; at a later attempt, the "
+                             "database that the one before wrote")
     parser.add_argument("--touched", required=True, type=Path,
                         help="names of the nets that the repair touched; released nets are added")
     parser.add_argument("--out", required=True, type=Path, help="database with the touched nets routed")
     parser.add_argument("--report", required=True, type=Path, help="router violations")
     parser.add_argument("--layers", default="M2-M7")
     parser.add_argument("--threads", type=int, required=True)
-    parser.add_argument("--iterations", type=int, default=64, help="last router iteration of each route")
-    parser.add_argument("--attempts", type=int, default=3, help="routes, each after releasing held nets")
+    # On top-eco5 the first route's violations against held nets stood at 5
+    # from the 5th iteration to the 64th (40 minutes); the next attempt,
+    # with them released, ended clean at the 6th
+    parser.add_argument("--iterations", type=int, default=20, help="last router iteration of each route")
+    parser.add_argument("--attempts", type=int, default=6, help="routes, each followed by a check")
     parser.add_argument("--attempt", type=int, default=1, help="this attempt's number")
+    parser.add_argument("--phase", choices=("route", "check"), default="route")
     args = parser.parse_args()
 
-    touched = set(args.touched.read_text().split())
+    files = Files(args.out)
+    if args.phase == "check":
+        check(args, files)
+        return
+
+    if args.attempt == 1:
+        for stale in args.out.parent.glob(f"{args.out.stem}_*"):
+            stale.unlink()
+    touched = read_names(args.touched)
     if not touched:
         sys.exit(f"eco_route: {args.touched} names no net")
+    previous = args.attempt - 1
+    again = read_names(files.named("again", previous)) if previous else set()
 
     tech = Tech()
     design = Design(tech)
     design.readDb(str(args.odb))
     block = design.getBlock()
 
-    # A touched net that still has wires was released by an earlier attempt
+    # Nets to route again lose their wires and are named as touched
+    released = sorted(again - touched)
+    add_names(args.touched, released)
+    touched |= again
+    for name in again:
+        net = block.findNet(name)
+        if net is None or net.isSpecial():
+            sys.exit(f"eco_route: {name}, to be routed again, is not an ordinary net of the database")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    if released:
+        print(f"eco_route: released {len(released)} held nets: {' '.join(released)}")
+
+    # Touched nets without wires are routed. In the first attempt every other
+    # routed net is held; in a later one, none is, and every other net keeps
+    # its wires as an ordinary net. At the first attempt no touched net may
+    # have wires.
     held = shapes = 0
-    to_route, released = [], []
+    to_route, kept = [], []
     for net in list(block.getNets()):
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
-        if net.getName() in touched:
-            if net.getWire() is not None:
-                if args.attempt == 1:
-                    sys.exit(f"eco_route: touched net {net.getName()} still has wires")
-                odb.dbWire_destroy(net.getWire())
-                released.append(net.getName())
-            to_route.append(net.getName())
+        name = net.getName()
+        if name in touched and net.getWire() is None:
+            to_route.append(name)
         elif net.getWire() is not None:
-            shapes += hold(net)
-            held += 1
+            if args.attempt == 1 and name in touched:
+                sys.exit(f"eco_route: touched net {name} still has wires")
+            if args.attempt > 1:
+                kept.append(name)
+            else:
+                shapes += hold(net)
+                held += 1
     if not to_route:
-        sys.exit("eco_route: no touched net is in the database")
+        sys.exit("eco_route: no touched net without wires is in the database")
+    routing = set(to_route)
     print(f"eco_route: attempt {args.attempt}, {held} nets held as {shapes} special shapes, "
-          f"{len(to_route)} nets to route, {len(released)} of them released by earlier attempts")
+          f"{len(kept)} ordinary nets with wires, {len(to_route)} to route")
 
     # The access points that the flow's route stored stop the router when it
     # writes its own back with held nets in the database, so they go
@@ -261,47 +409,54 @@ def main():
     violations = args.report.read_text().count("violation type")
     print(f"eco_route: attempt {args.attempt}, {violations} router violations")
 
-    # Where the router cannot clear a violation against a held net, which a
-    # new cell's pins can leave in its way, that net is released: it is named
-    # as touched, and the next attempt, in a session of its own (a second
-    # route in one session keeps the first one's special nets), routes it
-    # again with the others
-    if violations:
-        blocking = sorted(name for name in violation_nets(args.report)
-                          if name not in touched and block.findNet(name) is not None
-                          and block.findNet(name).isSpecial()
-                          and block.findNet(name).getSigType() in ("SIGNAL", "CLOCK"))
-        if args.attempt == args.attempts or not blocking:
-            sys.exit(f"eco_route: {violations} router violations, see {args.report}")
-        with args.touched.open("a") as record:
-            record.write("".join(f"{name}\n" for name in blocking))
-        print(f"eco_route: {len(blocking)} held nets in violations released: {' '.join(blocking)}", flush=True)
-        sys.stdout.flush()
-        os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__,
-                               *[arg for arg in sys.argv[1:] if not arg.startswith("--attempt=")],
-                               f"--attempt={args.attempt + 1}"])
-
-    # The routed wires go into a fresh copy of the repaired database, where
-    # the held nets were never changed
+    # The input database as read, with the wires of the nets routed again
+    # taken off; the routed wires are copied into it
     full = odb.dbDatabase.create()
     odb.read_db(full, str(args.odb))
     full_block = full.getChip().getBlock()
-    unrouted = []
-    for name in to_route:
+    for name in again:
+        net = full_block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+
+    # Nets whose wires the router changed, where none was held, are released
+    moved = []
+    for name in kept:
+        new, old = block.findNet(name).getWire(), full_block.findNet(name).getWire()
+        if new is None or wire_shapes(new) != wire_shapes(old):
+            moved.append(name)
+    changed = to_route + moved
+    print(f"eco_route: attempt {args.attempt}, {len(moved)} of {len(kept)} ordinary nets with wires "
+          f"changed by the router")
+    for name in changed:
         net = block.findNet(name)
-        if net.getWire() is None:
-            unrouted.append(name)
-            continue
-        copy_wire(net, full_block.findNet(name))
+        if net.getWire() is not None:
+            copy_wire(net, full_block.findNet(name))
+        elif full_block.findNet(name).getWire() is not None:
+            odb.dbWire_destroy(full_block.findNet(name).getWire())
+    released = sorted(set(moved) - touched)
+    add_names(args.touched, released)
+    if released:
+        print(f"eco_route: released {len(released)} nets that the router changed: {' '.join(released)}")
+
     # A net whose pins all lie on one cell needs no wire
-    unrouted = [name for name in unrouted
-                if len({iterm.getInst().getName() for iterm in full_block.findNet(name).getITerms()})
+    unrouted = [name for name in to_route
+                if full_block.findNet(name).getWire() is None
+                and len({iterm.getInst().getName() for iterm in full_block.findNet(name).getITerms()})
                 + len(list(full_block.findNet(name).getBTerms())) > 1]
     if unrouted:
         sys.exit(f"eco_route: {len(unrouted)} touched nets got no wire, {', '.join(unrouted[:3])} among them")
-    odb.write_db(full, str(args.out))
-    print(f"eco_route: {len(to_route)} nets routed and copied, {len(released)} of them released held nets; "
-          f"no other net changed")
+
+    # The router's own remaining violations: the nets that it changed among
+    # theirs are routed again, in a route where no net is held
+    again_next = set()
+    for nets in (marker_nets(args.report) if violations else []):
+        again_next |= nets & set(changed)
+    files.named("changed", args.attempt).write_text("".join(f"{name}\n" for name in sorted(changed)))
+    files.named("again", args.attempt).write_text("".join(f"{name}\n" for name in sorted(again_next)))
+    following = files.named("attempt", args.attempt)
+    odb.write_db(full, str(following))
+    exec_phase(args, "check", args.attempt, following)
 
 
 if __name__ == "__main__":

@@ -249,7 +249,7 @@ TOP_ECO             = $(TOP_BUILD)/eco
 TOP_REPAIRED        = $(TOP_BUILD)/results/asap7/ecrx_top/eco
 TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_SLEW_MARGIN = 20
-TOP_ECO_CORES       = 4
+TOP_ECO_CORES       = 8
 TOP_ECO_FILL        = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
                         DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 TOP_ECO_LIBS_SS     = $(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib
