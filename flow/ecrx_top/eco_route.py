@@ -161,6 +161,18 @@ def path_shapes(wire):
     return sorted(shapes)
 
 
+def layer_rule(block, rule):
+    """The other database's layer rule of the same non-default rule and layer"""
+    name = rule.getNonDefaultRule().getName()
+    ndr = block.findNonDefaultRule(name) or block.getTech().findNonDefaultRule(name)
+    if ndr is None:
+        sys.exit(f"eco_route: non-default rule {name} is not in the database")
+    found = ndr.getLayerRule(block.getTech().findLayer(rule.getLayer().getName()))
+    if found is None:
+        sys.exit(f"eco_route: non-default rule {name} has no rule on {rule.getLayer().getName()}")
+    return found
+
+
 def copy_wire(source, target):
     """Writes the source net's routed wire onto the target net, a net of the
     same name in the other database, and checks that its shapes are equal"""
@@ -179,10 +191,16 @@ def copy_wire(source, target):
         op = decoder.next()
         if op == odb.dbWireDecoder.END_DECODE:
             break
-        if op == odb.dbWireDecoder.PATH:
-            encoder.newPath(tech.findLayer(decoder.getLayer().getName()), "ROUTED")
-        elif op == odb.dbWireDecoder.JUNCTION:
-            encoder.newPath(ids[decoder.getJunctionValue()], "ROUTED")
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
+            # A path under a non-default rule (the clock tree's root nets)
+            # gives its rule as the next operation
+            start = (tech.findLayer(decoder.getLayer().getName()) if op == odb.dbWireDecoder.PATH
+                     else ids[decoder.getJunctionValue()])
+            if decoder.peek() == odb.dbWireDecoder.RULE:
+                decoder.next()
+                encoder.newPath(start, "ROUTED", layer_rule(block, decoder.getRule()))
+            else:
+                encoder.newPath(start, "ROUTED")
         elif op == odb.dbWireDecoder.POINT:
             ids[decoder.getJunctionId()] = encoder.addPoint(*decoder.getPoint()[:2])
         elif op == odb.dbWireDecoder.POINT_EXT:
