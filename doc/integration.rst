@@ -410,10 +410,11 @@ partition's views (run T-SO reads them) but not the top's.
 The hand-off check (HC) reads each level's handed-over netlist, SPEF and
 constraints in a fresh ``sta`` session, the top with the partition's Liberty
 view as its macro, and compares setup and hold WNS with sign-off at SS and
-FF in both modes. A figure passes within 5 ps. The handed-over constraints
-fix the reference register of the port budgets at SS, while sign-off
-chooses it again at each corner, and the differences measured, all at FF,
-come from that. The results are given in the table below, in ps.
+FF in both modes, each corner with its own constraints file. A figure
+passes within 5 ps. The table below gives the last full check (run
+``handoff3``, on ``top-eco-slew2``), in ps. It was made with the earlier
+constraints, one file a mode written at SS; the files of the present flow
+have not yet been checked.
 
 =============  =====  ======  ===========  ==========  ===========  ==========
 Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
@@ -428,14 +429,19 @@ Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
 ``ecrx_top``   shift  FF      3,373.2      3,382.2     9.8          9.8
 =============  =====  ======  ===========  ==========  ===========  ==========
 
-On the rebuilt top the check fails on setup: -16.5 ps at func SS and -9.0 ps
-at FF against sign-off, outside the 5 ps tolerance. The worst path of the
-handed-over files at SS is the output ``isp5_data[5]``, which the last slew
-pass lengthened by two buffers, timed against the reference register
-latency that the handed-over constraints fix (483.9 ps at SS). Why sign-off
-reads 16.5 ps more on it was not found in this pass; until it is, setup at
-the top's output ports from the handed-over constraints is the lower figure.
-Hold agrees to 0.0 ps.
+In that run the top failed on setup: -16.5 ps at func SS and -9.0 ps at FF
+against sign-off, outside the 5 ps tolerance; hold agreed to 0.0 ps. Two
+causes were found. The top's mode constraints set a derate of 1.0 on the
+partition views' arcs, which carry their derates inside them, and
+``write_sdc`` leaves out a derate of exactly 1.0, so the handed-over file
+derated those arcs again (332.9 against 304.8 ps into the output
+``isp5_data[5]``); with the two derate lines appended to a copy of the
+file, func SS setup read 29.6 ps, equal to sign-off. At FF, the earlier
+files fixed the reference register chosen at SS, while sign-off chooses the
+register nearest the mean arrival at each corner. The handed-over
+constraints now carry the derate lines (this section) and are written for each
+corner. Until the check has run on them, take the sign-off figures for the
+top's setup at its ports.
 
 11. Estimates
 =============

@@ -182,3 +182,18 @@ output ``isp5_data[5]`` through the two buffers of the last slew pass,
 against the reference latency that the handed-over constraints fix at
 483.9 ps. The cause of the difference to sign-off was not found in this
 pass, and ``make handoff`` fails on it.
+
+8. Causes of the top's difference, and the present constraints
+==============================================================
+
+The setup difference of section 7 had two causes, both traced on the files
+of ``handoff3`` (run record *ecrx_top: corner spacing of the repair route,
+hand-off SDC*, section 2). ``write_sdc`` leaves out the derate of 1.0 that
+the top's constraints set on the partition views, so the handed-over SDC
+derated the views' arcs again: with the two lines appended to a copy, func
+SS setup read 29.6 ps, equal to sign-off. At FF the file fixed the
+reference register chosen at SS. ``make handoff`` now appends the derate
+lines and writes each mode's constraints for SS, TT and FF, and the check
+reads each corner's file. No ``make handoff`` has run on these files yet:
+the only build since (``release2``) stopped before the top's repair was
+finished.

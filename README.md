@@ -43,9 +43,20 @@ markers of the routing check and 15 corner-to-corner spacing markers of the
 deck, each between a net that the repair routed again and a held one, since
 the detailed router does not hold its new wires to corner spacing against
 special-net shapes. Both items stand in `signoff/pending`, and main is not
-signed off either. The top's hand-off check also fails on that build: its
-views read setup 16.5 ps below sign-off at func SS (`handoff3`). The RTL is
-frozen at commit `69c1eca` (design plan, section 11).
+signed off either. The RTL is frozen at commit `69c1eca` (design plan,
+section 11).
+
+Main now follows each repair route with the router's own rule check over
+the die, and routes again the nets of any marker that the route caused,
+with no net held, releasing every net whose wires that route changes (run
+record *ecrx_top: corner spacing of the repair route, hand-off SDC*). The
+hand-off constraints now carry the partition views' derate of 1.0, which
+`write_sdc` had dropped (the cause of the top's hand-off check failing by
+16.5 ps at func SS in `handoff3`), and are written for each corner. A
+`make signoff` from a clean checkout of `73fa46d` (`release2`) passed the
+partition again but stopped in the top's repair route, on a wire copy that
+did not handle a non-default rule; that is fixed in `c0d227e`, and neither
+change has yet been run through the top's sign-off or `make handoff`.
 
 The figures below come from the runs named in the last column, recorded in
 `runs/runs.csv`: the partition of `port-final3` (built from the flow inputs
@@ -87,7 +98,7 @@ figures that each level's sign-off run wrote with `--record`.
 
 | Closed | Open |
 |---|---|
-| sign-off of the partition (SIGNOFF PASS); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires; `make signoff` from a clean checkout and release 1.0 (not signed off) | the top's `routing` and `drc` checks (18 and 15 corner-spacing markers after the held-net repair route); the top's hand-off check (setup 16.5 ps below sign-off); `make signoff` from a clean checkout of main |
+| sign-off of the partition (SIGNOFF PASS, again in `release2`); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires; `make signoff` from a clean checkout and release 1.0 (not signed off) | the top's `routing` and `drc` checks (18 and 15 corner-spacing markers after the held-net repair route; the rule-checked repair route of main not yet through sign-off); the top's hand-off check (cause found and fixed, not yet rerun); `make signoff` from a clean checkout of main (`release2` stopped in the top's repair route) |
 
 ## Tools
 
@@ -131,6 +142,6 @@ Each open target stands in `signoff/pending` with its figure.
 
 | Item | State |
 |---|---|
-| Top routing and DRC checks | 18 corner-spacing markers of the routing check (M2 7, M3 10, M4 1) and 15 of the deck (M2.S.6 6, M3.S.6 9) on `top-eco-slew2`, each between a net that the repair routed again and a held net; the router does not check corner spacing against special-net shapes (`top-signoff6`) |
-| Hand-off check of the top | on `top-eco-slew2` the views' setup reads 16.5 ps below sign-off at func SS and 9.0 ps at FF (tolerance 5 ps), worst at the output `isp5_data[5]`; `make handoff` fails on it (run record *Hand-off files and their check*, section 7) |
-| Release of main | release 1.0 (`391beb8`) fails the two checks that main closes; main was built from the top's global route, not from a clean checkout |
+| Top routing and DRC checks | 18 corner-spacing markers of the routing check (M2 7, M3 10, M4 1) and 15 of the deck (M2.S.6 6, M3.S.6 9) on `top-eco-slew2`, each between a net that the repair routed again and a held net; the router does not check corner spacing against special-net shapes (`top-signoff6`). Main's repair route checks the die after each attempt and routes the marked nets again with no net held; its second attempt ran in `release2` and again on the saved first attempt (run record *ecrx_top: corner spacing of the repair route, hand-off SDC*), but no repaired top of it has been through sign-off |
+| Hand-off check of the top | on `top-eco-slew2` the views' setup read 16.5 ps below sign-off at func SS and 9.0 ps at FF (tolerance 5 ps), worst at the output `isp5_data[5]` (`handoff3`). Causes: the dropped derate of 1.0 on the partition views (with it, 29.6 against 29.6 ps at SS on a copy) and the reference register chosen at SS only; both fixed in main, `make handoff` not yet run on them |
+| Release of main | release 1.0 (`391beb8`) fails the two checks that main closes; `make signoff` from a clean checkout of `73fa46d` (`release2`) stopped in the top's repair route (fixed in `c0d227e`, not yet rerun) |
