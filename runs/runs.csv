@@ -85,3 +85,4 @@ flat-eco4,ecrx_top,flat,9.6,0.0,3.8,,,,"flat timing of top-eco-slew2 with port-f
 top-signoff6,ecrx_top,signoff,29.6,,9.8,,15,,"make top-signoff on top-eco-slew2, alone, 27.5 min: SIGNOFF FAIL, 27 passed; failed routing (18 corner-spacing markers: M2 7, M3 10, M4 1) and drc (M2.S.6 6, M3.S.6 9), each between a net that the held-net repair routed again and a held net; lvs clean; setup +29.6 ps at SS, hold +18.7 ps at SS and +9.8 ps at FF, shift setup +2.87 ns, clock slew 48.6 ps at TT, worst data slew 105.9 ps, static drop 0.53% VDD and 0.63% VSS, 180.2 mW, clock skew 115.4 ps"
 handoff3,both,handoff,,,,,,,"make handoff on port-final3 and top-eco-slew2: partition view check PASS; top FAIL on setup, views against sign-off -16.5 ps at func SS (13.1 against 29.6, worst at output isp5_data[5]), -9.0 ps at func and shift FF; hold equal"
 release2,both,signoff,,,,,,,"make signoff from a clean checkout of 73fa46d, 2 h 25 min, exit 2: partition SIGNOFF PASS (27 passed, setup +28.8 ps, hold +6.3 ps, same as port-signoff4), partition trunk 3.40%, floorplans, scan flush and reset simulation pass; top-eco failed after 2286 s: repair route attempt 1 (1240 nets, 53362 held) left 23 check markers, attempt 2 (14 nets, none held, 16 other nets changed) stopped copying clknet_0_pclk's non-default rule; top sign-off and top checks not run"
+eco-route-a2,ecrx_top,eco,,,,,,,"eco_route.py of c0d227e by hand from attempt 2 on release2's saved attempt 1: 14 nets routed, 1 violation, 16 other nets changed and released (2 clock nets); check: 1 marker caused by the route (23 after attempt 1); attempt 3 unfinished at the session's end"

@@ -144,7 +144,20 @@ written database (commit "Repair route: copy the non-default rule of a
 routed path"); copying both rule nets of the attempt-1 database into a
 second copy of it gave equal shapes.
 
-4. Attempt 2 again, on the saved attempt 1
-==========================================
+4. Attempt 2 again, on the saved attempt 1 (eco-route-a2)
+==========================================================
 
-To be filled in.
+``eco_route.py`` of ``c0d227e`` was run by hand from attempt 2 on a copy of
+``release2``'s saved first attempt (8 threads):
+
+- attempt 2: 14 nets routed, 1 router violation, 16 of 54,588 other nets
+  changed and released (among them ``clknet_0_pclk`` and
+  ``clk_gated_leaf_7_6_out``, clock nets whose wires the trunk figures
+  count); the copy with the non-default rule passed its shape check;
+- check of attempt 2: 684 markers over the die, 1 between two nets of which
+  the attempt changed one (was 23 after attempt 1); 1 net to route again;
+- attempt 3 had started when the session ended; its result is not known.
+
+No repaired top of this route has been finished, signed off or compared.
+That clock nets are released by the open attempts is a weakness for the
+trunk share, not yet measured.
