@@ -23,7 +23,11 @@
 # its wires as an ordinary net, so that the router keeps every rule against
 # it, and may route it again only where it must. Each net whose wires that
 # route changed is released: it is named as touched, and its new wires are
-# kept. Markers between unchanged nets alone stand in the finished top as
+# kept. A marker whose pair of nets the check before found as well is routed
+# again with both nets: in release3 the short between u_scheduler/net16086
+# and clk_tap_8_out stood after attempts 2 and 3, which routed only the
+# first, since the trunk's fixed M2 wire runs over a pin of that net (as
+# trunk_shorts.py describes for top-eco-slew1). Markers between unchanged nets alone stand in the finished top as
 # well (27 corner-spacing markers of the die check on top-finish) and are
 # left to sign-off. Three other ways did not converge on the top's repair
 # (top-eco6): releasing the held nets of corner pairs that a geometric test
@@ -295,19 +299,30 @@ def check(args, files):
     if not report.is_file():
         sys.exit(f"eco_route: the rule check wrote no report {report}")
     markers = marker_nets(report)
-    acted = 0
+    # A pair of nets that the check before marked as well is routed again
+    # with both nets: routing the changed one alone did not clear it
+    previous = set()
+    if args.attempt > 1:
+        previous_report = files.named("check", args.attempt - 1)
+        if not previous_report.is_file():
+            sys.exit(f"eco_route: the check of attempt {args.attempt - 1} left no report {previous_report}")
+        previous = {frozenset(nets) for nets in marker_nets(previous_report) if len(nets) == 2}
+    acted = repeated = 0
     for nets in markers:
         if len(nets) != 2 or not nets & changed:
             continue
         acted += 1
+        both = frozenset(nets) in previous
+        repeated += both
         for name in nets:
             net = block.findNet(name)
             if net is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
                 sys.exit(f"eco_route: marker net {name} is not a signal net of the database")
-            if name in changed:
+            if name in changed or both:
                 again.add(name)
     print(f"eco_route: check of attempt {args.attempt}: {len(markers)} markers over the die, "
-          f"{acted} between two nets of which the route changed one")
+          f"{acted} between two nets of which the route changed one, {repeated} of them "
+          f"marked by the check before as well")
     if not again:
         shutil.copyfile(args.odb, args.out)
         touched = read_names(args.touched)
