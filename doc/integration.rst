@@ -412,36 +412,31 @@ constraints in a fresh ``sta`` session, the top with the partition's Liberty
 view as its macro, and compares setup and hold WNS with sign-off at SS and
 FF in both modes, each corner with its own constraints file. A figure
 passes within 5 ps. The table below gives the last full check (run
-``handoff3``, on ``top-eco-slew2``), in ps. It was made with the earlier
-constraints, one file a mode written at SS; the files of the present flow
-have not yet been checked.
+``handoff4``, on the partition of ``release3`` and its top finished by
+hand, ``top-signoff7``), in ps.
 
 =============  =====  ======  ===========  ==========  ===========  ==========
 Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
 =============  =====  ======  ===========  ==========  ===========  ==========
 ``ecrx_port``  func   SS      28.8         28.8        25.0         25.0
-``ecrx_port``  func   FF      158.2        156.3       6.3          6.3
+``ecrx_port``  func   FF      156.3        156.3       6.3          6.3
 ``ecrx_port``  shift  SS      3,714.3      3,714.3     25.0         25.0
-``ecrx_port``  shift  FF      3,843.7      3,841.8     6.3          6.3
-``ecrx_top``   func   SS      13.1         29.6        18.7         18.7
-``ecrx_top``   func   FF      213.1        222.1       9.8          9.8
-``ecrx_top``   shift  SS      2,865.8      2,865.8     18.7         18.7
-``ecrx_top``   shift  FF      3,373.2      3,382.2     9.8          9.8
+``ecrx_port``  shift  FF      3,841.8      3,841.8     6.3          6.3
+``ecrx_top``   func   SS      28.9         28.9        18.7         18.7
+``ecrx_top``   func   FF      221.5        221.5       10.0         10.0
+``ecrx_top``   shift  SS      2,864.8      2,864.8     18.7         18.7
+``ecrx_top``   shift  FF      3,381.4      3,381.4     10.0         10.0
 =============  =====  ======  ===========  ==========  ===========  ==========
 
-In that run the top failed on setup: -16.5 ps at func SS and -9.0 ps at FF
-against sign-off, outside the 5 ps tolerance; hold agreed to 0.0 ps. Two
-causes were found. The top's mode constraints set a derate of 1.0 on the
-partition views' arcs, which carry their derates inside them, and
-``write_sdc`` leaves out a derate of exactly 1.0, so the handed-over file
-derated those arcs again (332.9 against 304.8 ps into the output
-``isp5_data[5]``); with the two derate lines appended to a copy of the
-file, func SS setup read 29.6 ps, equal to sign-off. At FF, the earlier
-files fixed the reference register chosen at SS, while sign-off chooses the
-register nearest the mean arrival at each corner. The handed-over
-constraints now carry the derate lines (this section) and are written for each
-corner. Until the check has run on them, take the sign-off figures for the
-top's setup at its ports.
+Every figure equals sign-off's. The run before (``handoff3``) had failed
+the top's setup by 16.5 ps at func SS and 9.0 ps at FF, for two causes.
+The top's mode constraints set a derate of 1.0 on the partition views'
+arcs, which carry their derates inside them, and ``write_sdc`` leaves out
+a derate of exactly 1.0, so the handed-over file derated those arcs again;
+and the files fixed the reference register chosen at SS, while sign-off
+chooses the register nearest the mean arrival at each corner. The
+handed-over constraints now carry the derate lines (this section) and are
+written for each corner.
 
 11. Estimates
 =============
@@ -482,27 +477,26 @@ The block relies on the conditions below, which lie outside it.
 ==============
 
 The open items are given in the table below, each with its figure and run.
-The block at this commit passes every project check of ``make signoff`` on
-a build from the top's global route, and the partition passes the sign-off
-command, but the top fails its routing and DRC checks (below), and the build
-is not a clean checkout: the block is not signed off. Release 1.0 (commit
-``391beb8``) is not signed off either: both levels pass the sign-off
-command there, but it fails the top's trunk share and the repair's wire
-comparison, which this commit closes.
+On the top of ``release3``, finished by hand (run ``top-signoff7``), the
+partition passes the sign-off command and the top fails only on the pending
+rows of its routing and DRC checks, under which nothing failed; both rows
+are removed at this commit, and every project check passes there. The
+block is not signed off, since no single ``make signoff`` of this commit
+from a clean checkout has run. Release 1.0 (commit ``391beb8``) is not
+signed off either: both levels pass the sign-off command there, but it
+fails the top's trunk share and the repair's wire comparison, which this
+commit closes.
 
 =========================================  =====================================================
 Item                                       State
 =========================================  =====================================================
-Hand-off check of the top                  setup 16.5 ps below sign-off at func SS and
-                                           9.0 ps at FF (section 10); ``make handoff``
-                                           fails on it
-Top routing and DRC                        18 corner-spacing markers of sign-off's routing
-                                           check (M2 7, M3 10, M4 1) and 15 of the deck
-                                           (M2.S.6 6, M3.S.6 9), T-SO, each between a net
-                                           that the repair routed again and a held net:
-                                           the router does not hold new wires to corner
-                                           spacing against special-net shapes
-Release of this commit                     no ``make signoff`` from a clean checkout of it
+Release of this commit                     ``release3`` (clean checkout of ``b426078``) was
+                                           stopped in the top's repair route and finished
+                                           by hand with the next commit; no ``make signoff``
+                                           of this commit from a clean checkout has run
+Top's hand-off manifest                    not written on ``release3``'s top: the manifest
+                                           needs the views stage's stamp, which the stage
+                                           run by hand did not write (``handoff4``)
 Keep-out in the top's abstract             the LEF blocks the keep-out with the rest of the
                                            outline (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)

@@ -197,3 +197,42 @@ lines and writes each mode's constraints for SS, TT and FF, and the check
 reads each corner's file. No ``make handoff`` has run on these files yet:
 the only build since (``release2``) stopped before the top's repair was
 finished.
+
+9. Run on release3's top (handoff4)
+===================================
+
+``make handoff-collect`` on the partition of ``release3`` and its top,
+finished by hand (``eco-route-a4``, after ``top-signoff7``), then ``make
+handoff_check`` and ``make test_handoff_check`` in the same clone, with the
+constraints written for each mode and corner and carrying the views'
+derate lines. Both levels' files were written. The top's manifest was not:
+``handoff_manifest.py`` stopped on the missing stamp of the top's views
+stage (``build/ecrx_top/views.stamp``), since that stage was run by hand
+(``make top-handoff-steps``) and wrote no stamp; the partition's manifest
+lists its 16 files. The check then passed on both levels, every figure
+equal to sign-off's, in ps:
+
+=============  =====  ======  ======  ========  ======  ========
+Level          Mode   Corner  Setup   Sign-off  Hold    Sign-off
+=============  =====  ======  ======  ========  ======  ========
+``ecrx_port``  func   SS      28.8    28.8      25.0    25.0
+``ecrx_port``  func   FF      156.3   156.3     6.3     6.3
+``ecrx_port``  shift  SS      3714.3  3714.3    25.0    25.0
+``ecrx_port``  shift  FF      3841.8  3841.8    6.3     6.3
+``ecrx_top``   func   SS      28.9    28.9      18.7    18.7
+``ecrx_top``   func   FF      221.5   221.5     10.0    10.0
+``ecrx_top``   shift  SS      2864.8  2864.8    18.7    18.7
+``ecrx_top``   shift  FF      3381.4  3381.4    10.0    10.0
+=============  =====  ======  ======  ========  ======  ========
+
+The failing cases were rejected as before:
+
+::
+
+    FAIL  func SS: hold WNS -49.0 ps against sign-off's 18.7 ps, -67.7 ps is outside the tolerance
+    FAIL  func SS: the SPEF leaves 53920 drivers unannotated and 5693 partly annotated
+    test_handoff_check: wrong corner and other level's SPEF rejected as they must be
+
+The two causes of section 8 are therefore closed on this build. ``make
+handoff`` itself, from a clean checkout with every stage stamped, has not
+yet run on these files.

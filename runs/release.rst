@@ -104,3 +104,59 @@ release, on main (run record *ecrx_top: trunk route on M6 and M7, repair
 with held nets*), but the top rebuilt there fails sign-off's routing and
 DRC checks on corner spacing, and no run from a clean checkout was made of
 that commit.
+
+5. Run of main (release3)
+=========================
+
+Commit ``b426078`` was cloned afresh into a folder of its own, with
+``build/`` a link to an empty folder, and ``make signoff`` was run in it
+from 16:06:33 UTC. The clone had no locked limits beside it at first, so
+the partition's sign-off in that run printed the lock item as not
+applicable; they were put beside it at 18:18 UTC, before the release bars
+below and the top's sign-off.
+
+Stage times from the stage stamps: partition synthesis 66 s, floorplan
+46 s, placement 185 s, clock tree 106 s, global route 450 s, detailed route
+906 s, finishing 126 s, views 71 s; top synthesis 92 s, floorplan 76 s,
+placement 306 s, clock tree 398 s, global route with the trunk route
+2,175 s, detailed route 1,498 s, finishing 522 s. These are longer than in
+``release2`` since the partition's release bars ran beside the top from
+18:00 UTC.
+
+==========================  =====================================================
+Target                      Result
+==========================  =====================================================
+``signoff_port``            ``SIGNOFF PASS ecrx_port: 27 passed; not applicable:
+                            lock, frozen, antenna, rebuilt, levels, faults,
+                            record``
+``clock_trunk``             pass, 56.8 um, 3.40% below M5
+``check_floorplan``         all targets met
+``scan_flush`` (partition)  PASS, 4 chains of 4,828 scan flops
+``top-eco``                 stopped by hand at 19:29:27 UTC in the fourth attempt
+                            of its repair route, after the same short stood in
+                            the checks of attempts 2 and 3
+==========================  =====================================================
+
+The short, its cause and the change of the route's check are in the run
+record *ecrx_top: corner spacing of the repair route, hand-off SDC*,
+section 5. The top was then finished by hand in the same clone, pulled to
+commit ``e67f39e`` (the changed check), on the same build: the check of
+attempt 3 again and attempt 4 (``eco-route-a4``), the rest of the repair
+stage's steps, ``make top-eco-slew-steps``, ``make top-handoff-steps``,
+``make -o top-handoff top-signoff`` (``top-signoff7``) and the top checks
+with ``make -o top-eco-slew`` (``top-checks2``), and ``make
+handoff-collect``. The top's figures are in the README's table and in
+that run record; its sign-off printed ``SIGNOFF FAIL ecrx_top (not signed
+off): 27 passed; failed: routing, drc``, each only because nothing failed
+under its pending row. With the rows removed (commit ``968d936``), the
+sign-off of the same top was run again (``top-signoff8``, section 6).
+
+Release bars: ``signoff run signoff/ecrx_port.toml --release -j 4`` on the
+clone, with the locked limits beside it (``port-release3``, 16.3 min),
+printed ``SIGNOFF PASS ecrx_port: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. The release bars of the top were not
+run in this session.
+
+Main is not released: ``make signoff`` did not run through from a clean
+checkout of one commit, since the top was finished by hand, and release 1.0
+(``391beb8``) remains the release.

@@ -86,3 +86,8 @@ top-signoff6,ecrx_top,signoff,29.6,,9.8,,15,,"make top-signoff on top-eco-slew2,
 handoff3,both,handoff,,,,,,,"make handoff on port-final3 and top-eco-slew2: partition view check PASS; top FAIL on setup, views against sign-off -16.5 ps at func SS (13.1 against 29.6, worst at output isp5_data[5]), -9.0 ps at func and shift FF; hold equal"
 release2,both,signoff,,,,,,,"make signoff from a clean checkout of 73fa46d, 2 h 25 min, exit 2: partition SIGNOFF PASS (27 passed, setup +28.8 ps, hold +6.3 ps, same as port-signoff4), partition trunk 3.40%, floorplans, scan flush and reset simulation pass; top-eco failed after 2286 s: repair route attempt 1 (1240 nets, 53362 held) left 23 check markers, attempt 2 (14 nets, none held, 16 other nets changed) stopped copying clknet_0_pclk's non-default rule; top sign-off and top checks not run"
 eco-route-a2,ecrx_top,eco,,,,,,,"eco_route.py of c0d227e by hand from attempt 2 on release2's saved attempt 1: 14 nets routed, 1 violation, 16 other nets changed and released (2 clock nets); check: 1 marker caused by the route (23 after attempt 1); attempt 3 unfinished at the session's end"
+release3,both,signoff,,,,,,,"make signoff from a clean checkout of b426078 from 16:06:33 UTC: partition SIGNOFF PASS (27 passed, lock not compared: no locked limits beside the clone), trunk 3.40%, floorplan, scan flush pass; top built to its finish stage; repair route attempts 2 and 3 left one short (u_scheduler/net16086 against the trunk net clk_tap_8_out's fixed M2 wire over the net's pin); stopped by hand at 19:29:27 in attempt 4; continued by hand with the route of e67f39e, see eco-route-a4"
+port-release3,ecrx_port,release,28.8,,6.3,,0,,"signoff run signoff/ecrx_port.toml --release -j 4 on release3's clone with the locked limits beside it, 16.3 min: SIGNOFF PASS ecrx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults"
+eco-route-a4,ecrx_top,eco,,,,,,,"release3's repair route continued by hand from the check of attempt 3 with eco_route.py of e67f39e: the repeated pair sent clk_tap_8_out with u_scheduler/net16086 to attempt 4; 2 nets routed, 0 router violations; check 683 markers, 0 caused by the route; 1259 nets touched in 4 attempts; top-eco's remaining steps as make -n printed them; top-eco-slew-steps: 2 resized, 5 new cells, no trunk short, 12 nets routed with 54595 held, check 2 caused, attempt 2 with 2 nets, 0 caused"
+top-signoff7,ecrx_top,signoff,28.9,0.0,10.0,,0,,"make -o top-handoff top-signoff on release3's top (eco-route-a4), 32.5 min beside the top checks: SIGNOFF FAIL, 27 passed; routing and drc failed only on their pending rows (nothing fails under them); lvs clean; setup +28.9 ps at SS, hold +18.7 ps at SS and +10.0 ps at FF, shift setup +2.86 ns, clock slew 48.6 ps, static drop 0.63%, 180.2 mW, clock skew 115.4 ps, 0 judged DRC markers, 409,766 stock markers in 19 rules"
+top-checks2,ecrx_top,checks,12.9,0.0,3.1,,,,"top checks of release3 (make -o top-eco-slew): wire comparison 0 untouched nets moved of 53,337, 647 touched routed again, 623 new; top trunk 4.16% below M6 (280.5 um), skew 318.7 ps SS and 202.8 ps FF; check_top_floorplan met; SLVT 18.8% and 27.7%; reset_sim 33 known; scan flush 29 chains of 36,436 flops; flat timing PASS: func SS +12.9, func FF hold +6.3, shift SS +2571.8, shift FF hold +3.1 ps, 29 excepted, 0 unconstrained"

@@ -161,3 +161,82 @@ second copy of it gave equal shapes.
 No repaired top of this route has been finished, signed off or compared.
 That clock nets are released by the open attempts is a weakness for the
 trunk share, not yet measured.
+
+5. Run from a clean checkout of main (release3)
+===============================================
+
+Commit ``b426078`` was cloned afresh, with ``build/`` a link to an empty
+folder, and ``make signoff`` was run in it from 16:06:33 UTC. The partition
+passed again with the figures of ``release2`` (``SIGNOFF PASS ecrx_port: 27
+passed``; the lock item was not applicable, since the clone had no locked
+limits beside it at that time; trunk 3.40%, floorplan, scan flush of 4
+chains of 4,828 flops). The top was built to its finishing stage with the
+stage times of the release record (section 5 there), and its repair passes
+gave the figures of ``release2`` again (func SS 5 cells resized and 43 new,
+func FF 553 new, shift FF 22 new, shift SS none). The repair route then ran:
+
+- attempt 1: 53,362 nets held, 1,240 routed, 5 router violations; check:
+  703 markers over the die, 23 caused by the route;
+- attempt 2: 14 nets routed, none held, 1 router violation, 16 other nets
+  changed and released (as in ``eco-route-a2``); check: 684 markers, 1
+  caused, a short on M2 between ``u_scheduler/net16086`` and the trunk net
+  ``clk_tap_8_out``;
+- attempt 3: ``u_scheduler/net16086`` routed again, 1 router violation, 2
+  other nets released; check: the same short, 1 caused marker.
+
+The short lies where the trunk's fixed M2 wire of ``clk_tap_8_out`` (from
+x = 250.524 to 251.622 um at y = 114.282 um, between the tap buffer
+``clk_tap_8`` and the leaf ``clk_leaf_57``) runs over the cell
+``u_scheduler/_2562_`` (XNOR2x2), whose pin A is on
+``u_scheduler/net16086``: the pin's access via on M2 overlaps the trunk wire
+(read from ``routed_attempt3.odb``). Routing the signal net alone cannot
+clear it, and attempts 4 to 6 would have repeated it and failed the stage
+at its sixth attempt. ``make signoff`` was therefore stopped by hand at
+19:29:27 UTC, in attempt 4, and the route's check was changed (commit
+"Repair route: a marker that two checks in a row find is routed again with
+both its nets"): a marker whose pair of nets the check before found as well
+sends both nets to the next attempt.
+
+The rest of the top was then run by hand in the same clone, pulled to that
+commit, on the same build:
+
+- the check of attempt 3 again with the changed script
+  (``eco_route.py --attempt=3 --phase=check``): the pair was found by the
+  check before, so ``clk_tap_8_out`` was released with the signal net;
+- attempt 4: 2 nets routed, none held, 0 router violations, 1 other net
+  changed (already named as touched); check: 683 markers over the die, 0
+  caused by the route; 1,259 nets named as touched in 4 attempts;
+- the rest of the ``top-eco`` steps, as ``make -n top-eco-steps`` printed
+  them (finishing, extraction, GDS, reports), then ``make top-eco-slew-steps``,
+  ``make top-handoff-steps``, ``make -o top-handoff top-signoff`` and the top
+  checks with ``make -o top-eco-slew``, since the repair stage's stamp was
+  not written by the stopped run and make would otherwise have redone it.
+
+The last slew pass (``top-eco-slew``) resized 2 cells and added 5, and
+``trunk_shorts.py`` found no trunk net to route again (177 trunk nets
+checked). Its repair route held 54,595 nets and routed 12 with 1 router
+violation; its check found 685 markers, 2 caused by the route
+(``net25098`` and ``u_scheduler/net15948``), which went to a second
+attempt.
+
+Result (``top-signoff7``, ``top-checks2``)
+  Sign-off of that top (``make -o top-handoff top-signoff``, 32.6 min beside
+  the top checks) printed ``SIGNOFF FAIL ecrx_top (not signed off): 27
+  passed; failed: routing, drc``, each failing only on its pending row:
+  ``nothing fails under the pending row ecrx_top:routing: remove the row``,
+  and the same for ``ecrx_top:drc`` (0 judged DRC markers; 409,766 markers
+  in 19 rules that stock blocks break too, not judged). LVS traced clean.
+  Setup +28.9 ps at SS, hold +18.7 ps at SS and +10.0 ps at FF, shift setup
+  +2.86 ns, clock slew 48.6 ps, static drop 0.63%, 180.2 mW. Both rows were
+  removed, naming this run. The checks: 0 of 53,337 untouched nets moved
+  (647 touched nets routed again, 623 new), top trunk 4.16% below M6 (the
+  released clock nets ``clknet_0_pclk`` and ``clk_tap_8_out`` left the
+  share under 5%), floorplan, SLVT 18.8% and 27.7%, reset simulation, scan
+  flush of 29 chains and flat timing (func SS +12.9 ps, func FF hold +6.3
+  ps, shift FF hold +3.1 ps) all pass.
+
+  This top is not the product of one ``make signoff``: the run was stopped
+  and its top finished by hand with the commit that followed, as described
+  above. A ``make signoff`` from a clean checkout of the present commit is
+  still to be run; with the changed check it would take attempt 4 in its
+  own course.

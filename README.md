@@ -42,63 +42,63 @@ checks (`top-signoff6`, SIGNOFF FAIL, 27 passed): 18 corner-spacing
 markers of the routing check and 15 corner-to-corner spacing markers of the
 deck, each between a net that the repair routed again and a held one, since
 the detailed router does not hold its new wires to corner spacing against
-special-net shapes. Both items stand in `signoff/pending`, and main is not
-signed off either. The RTL is frozen at commit `69c1eca` (design plan,
+special-net shapes. Both items stood in `signoff/pending` until the run
+described next. The RTL is frozen at commit `69c1eca` (design plan,
 section 11).
 
 Main now follows each repair route with the router's own rule check over
-the die, and routes again the nets of any marker that the route caused,
-with no net held, releasing every net whose wires that route changes (run
-record *ecrx_top: corner spacing of the repair route, hand-off SDC*). The
-hand-off constraints now carry the partition views' derate of 1.0, which
-`write_sdc` had dropped (the cause of the top's hand-off check failing by
-16.5 ps at func SS in `handoff3`), and are written for each corner. A
-`make signoff` from a clean checkout of `73fa46d` (`release2`) passed the
-partition again but stopped in the top's repair route, on a wire copy that
-did not handle a non-default rule; that is fixed in `c0d227e`, and neither
-change has yet been run through the top's sign-off or `make handoff`.
+the die, routes again the nets of any marker that the route caused with no
+net held, and routes both nets of a marker that two checks in a row find
+(run record *ecrx_top: corner spacing of the repair route, hand-off SDC*,
+sections 3 to 5). A `make signoff` from a clean checkout of `b426078`
+(`release3`) passed the partition again and built the top to its repair
+route, where one short (a signal pin under the trunk's fixed M2 wire of
+`clk_tap_8_out`) stood after two attempts; the run was stopped by hand, the
+check changed (`e67f39e`), and the top finished by hand in the same clone
+with that commit (`eco-route-a4`). Its sign-off (`top-signoff7`) found
+nothing under the pending rows of the top's `routing` and `drc` checks, so
+both rows are removed, and every project check passed on it (`top-checks2`).
+Neither level has been signed off by one `make signoff` of main from a clean
+checkout since: the top of `release3` was finished by hand, and its
+sign-off ran while the rows still stood, so it printed SIGNOFF FAIL on them.
+The design is therefore not yet signed off; the open items below say what
+is left.
 
 The figures below come from the runs named in the last column, recorded in
-`runs/runs.csv`: the partition of `port-final3` (built from the flow inputs
-of commit `da2da5f`, unchanged since) and the top rebuilt from its global
-route on the flow of commit `bdd8907`. `make signoff` ran on the build of
-commit `2013498` (`make-signoff2`, 31 min); its top sign-off was ended by
-the kernel's out-of-memory killer while three sign-off runs shared the
-machine, and a sign-off run alone (`top-signoff5`) then found one LVS
-short, which commit `bdd8907` repairs in the last slew stage
-(`top-eco-slew2`). The top's sign-off (`top-signoff6`) and its checks
-(`top-checks1`) ran again on that result. `runs/signoff.csv` holds the
-figures that each level's sign-off run wrote with `--record`.
+`runs/runs.csv`: the partition of `release3` (the same figures as
+`port-final3` and `port-signoff4`) and the top of `release3` finished by
+hand (`eco-route-a4`, `top-signoff7`, `top-checks2`). `runs/signoff.csv`
+holds the figures that each level's sign-off run wrote with `--record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.8 ps; top: +29.6 ps; flat: +9.6 ps | `port-signoff4`, `top-signoff6`, `flat-eco4` |
-| Hold at SS and FF | no negative slack | partition: +25.0 ps at SS, +6.3 ps at FF; top: +18.7 ps at SS, +9.8 ps at FF in both modes; flat: +3.8 ps at FF | `port-signoff4`, `top-signoff6`, `flat-eco4` |
-| Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: +2.87 ns; flat: +2.57 ns, scan enable included | `port-signoff4`, `top-signoff6`, `flat-eco4` |
-| Clock slew at registers (TT) | 60 ps | partition: 56.8 ps; top: 48.6 ps | `port-signoff4`, `top-signoff6` |
-| Data slew | 110 ps | partition: no violation; top: no violation, worst 105.9 ps at SS | `port-signoff4`, `top-signoff6` |
+| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.8 ps; top: +28.9 ps; flat: +12.9 ps | `port-signoff4`, `top-signoff7`, `top-checks2` |
+| Hold at SS and FF | no negative slack | partition: +25.0 ps at SS, +6.3 ps at FF; top: +18.7 ps at SS, +10.0 ps at FF in both modes; flat: +3.1 ps at FF | `port-signoff4`, `top-signoff7`, `top-checks2` |
+| Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: +2.86 ns; flat: +2.57 ns, scan enable included | `port-signoff4`, `top-signoff7`, `top-checks2` |
+| Clock slew at registers (TT) | 60 ps | partition: 56.8 ps; top: 48.6 ps | `port-signoff4`, `top-signoff7` |
+| Data slew | 110 ps | partition: no violation; top: no violation | `port-signoff4`, `top-signoff7` |
 | Clock trunk wire below M5 (partition) | at most 5% | 3.40%, the trunk routed ahead of the signal nets | `make clock_trunk` on `port-final3` |
-| Clock trunk wire below M6 (top) | at most 5% | 4.17%, the trunk routed ahead of the signal nets | `make top-clock-trunk` on `top-eco-slew2` |
-| SLVT share | at most 32% | partition 18.8%, top 27.7% | `make slvt` on `port-final3` and `top-eco-slew2` |
+| Clock trunk wire below M6 (top) | at most 5% | 4.16%, the trunk routed ahead of the signal nets | `make top-clock-trunk` in `top-checks2` |
+| SLVT share | at most 32% | partition 18.8%, top 27.7% | `make slvt` in `top-checks2` |
 | Starting utilization (partition) | 52% | 52.0%, 55.0% after routing | `make check_floorplan`, `port-signoff4` |
 | Keep-out gap under the northeast corner | at least 20 um | met | `make check_top_floorplan` on `top-place6` |
 | Channels between partitions | at most 12 um | met | `make check_top_floorplan` on `top-place6` |
-| Routing layers | partition M1-M6, top M1-M7 | partition routed with no marker; top: 18 corner-spacing markers of sign-off's routing check (open) | `port-signoff4`, `top-signoff6` |
-| Static IR drop | partition 1.2%, top 0.8% | partition 0.81% VDD, 0.82% VSS; top 0.53% VDD, 0.63% VSS | `port-signoff4`, `top-signoff6` |
-| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 15 judged markers (M2.S.6 6, M3.S.6 9, corner-to-corner spacing, open) besides 409,760 in 19 rules that stock blocks break too; LVS traced clean | `port-signoff4`, `top-signoff6` |
-| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists | `make-signoff2`, `top-checks1` |
-| Control outputs after reset | none unknown | 33 of 33 known | `make-signoff2` |
-| Routed repair's untouched nets | keep their wires | 0 of 53,352 moved; 632 touched nets routed again, 623 new | `top-checks1` |
-| Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-signoff6` |
-| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 11 and 16 | `top-signoff6`, `port-signoff4` |
-| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-signoff6` |
-| Mutants | 85% and 70% | partition 86.7% and 85.0%; top 93.3% and 95.0% | `port-signoff4`, `top-signoff6` |
-| Power | reported, no limit | partition 28.47 mW; top 180.2 mW with its six partitions | `port-signoff4`, `top-signoff6` |
-| Cells | plan: 22,000 a partition, 24,000 top | 25,249 a partition, 53,433 top (after the routed repair) | `port-final3`, `top-eco-slew2` |
+| Routing layers | partition M1-M6, top M1-M7 | partition routed with no marker; top: nothing fails under the pending row of the routing check, row removed | `port-signoff4`, `top-signoff7` |
+| Static IR drop | partition 1.2%, top 0.8% | partition 0.81% VDD, 0.82% VSS; top 0.63% (worst rail) | `port-signoff4`, `top-signoff7` |
+| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 0 judged markers (besides 409,766 in 19 rules that stock blocks break too), LVS traced clean | `port-signoff4`, `top-signoff7` |
+| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists | `release3`, `top-checks2` |
+| Control outputs after reset | none unknown | 33 of 33 known | `top-checks2` |
+| Routed repair's untouched nets | keep their wires | 0 of 53,337 moved; 647 touched nets routed again, 623 new | `top-checks2` |
+| Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-signoff7` |
+| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 11 and 16 | `top-signoff7`, `port-signoff4` |
+| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-signoff7` |
+| Mutants | 85% and 70% | partition 86.7% and 85.0%; top 93.3% and 95.0% | `port-signoff4`, `top-signoff7` |
+| Power | reported, no limit | partition 28.47 mW; top 180.2 mW with its six partitions | `port-signoff4`, `top-signoff7` |
+| Cells | plan: 22,000 a partition, 24,000 top | 25,249 a partition, 53,433 top (after the routed repair) | `port-final3`, `top-signoff7` |
 
 | Closed | Open |
 |---|---|
-| sign-off of the partition (SIGNOFF PASS, again in `release2`); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires; `make signoff` from a clean checkout and release 1.0 (not signed off) | the top's `routing` and `drc` checks (18 and 15 corner-spacing markers after the held-net repair route; the rule-checked repair route of main not yet through sign-off); the top's hand-off check (cause found and fixed, not yet rerun); `make signoff` from a clean checkout of main (`release2` stopped in the top's repair route) |
+| sign-off of the partition (SIGNOFF PASS, again in `release3`, and its release bars, `port-release3`); the top's `routing` and `drc` checks (nothing fails under their pending rows on `release3`'s top, `top-signoff7`, rows removed); the hand-off check of both levels (every figure equal to sign-off's, `handoff4`); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires; release 1.0 (not signed off) | a sign-off run of the top that prints SIGNOFF PASS (`top-signoff8`, with the rows removed, see below); `make signoff` and `make handoff` run through from a clean checkout of main (`release3` was stopped in the top's repair route and finished by hand); the top's hand-off manifest on a hand-run stage; the top's release bars |
 
 ## Tools
 
@@ -138,10 +138,10 @@ folder elsewhere.
 
 ## Open items
 
-Each open target stands in `signoff/pending` with its figure.
+`signoff/pending` is empty at this commit.
 
 | Item | State |
 |---|---|
-| Top routing and DRC checks | 18 corner-spacing markers of the routing check (M2 7, M3 10, M4 1) and 15 of the deck (M2.S.6 6, M3.S.6 9) on `top-eco-slew2`, each between a net that the repair routed again and a held net; the router does not check corner spacing against special-net shapes (`top-signoff6`). Main's repair route checks the die after each attempt and routes the marked nets again with no net held; its second attempt ran in `release2` and again on the saved first attempt (run record *ecrx_top: corner spacing of the repair route, hand-off SDC*), but no repaired top of it has been through sign-off |
-| Hand-off check of the top | on `top-eco-slew2` the views' setup read 16.5 ps below sign-off at func SS and 9.0 ps at FF (tolerance 5 ps), worst at the output `isp5_data[5]` (`handoff3`). Causes: the dropped derate of 1.0 on the partition views (with it, 29.6 against 29.6 ps at SS on a copy) and the reference register chosen at SS only; both fixed in main, `make handoff` not yet run on them |
-| Release of main | release 1.0 (`391beb8`) fails the two checks that main closes; `make signoff` from a clean checkout of `73fa46d` (`release2`) stopped in the top's repair route (fixed in `c0d227e`, not yet rerun) |
+| Sign-off of main | `top-signoff7` on `release3`'s top printed SIGNOFF FAIL only because nothing failed under the pending rows of `routing` and `drc`; the rows are removed, and the same top's sign-off with them removed is `top-signoff8` (run record *Release 1.0: make signoff from a clean checkout*, section 6) |
+| Release of main | `make signoff` from a clean checkout of `b426078` (`release3`) was stopped in the top's repair route, whose check could not clear a short at a pin under a trunk wire; the top was finished by hand with the changed check of `e67f39e` (`eco-route-a4`). No `make signoff` of main has run through from a clean checkout, and main is not released; release 1.0 (`391beb8`) is not signed off |
+| Top's hand-off manifest | not written on `release3`'s top, since the views stage run by hand wrote no stamp (`handoff4`); the files and their check are complete |
