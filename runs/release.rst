@@ -160,3 +160,15 @@ run in this session.
 Main is not released: ``make signoff`` did not run through from a clean
 checkout of one commit, since the top was finished by hand, and release 1.0
 (``391beb8``) remains the release.
+
+6. Sign-off of release3's top with the rows removed (top-signoff8)
+==================================================================
+
+``signoff run signoff/ecrx_top.toml -j 12 --record`` on the same clone and
+build at commit ``968d936`` (pending rows removed), with its own output
+folder, 30 min 57 s, alone but for the hand-off runs, printed ``SIGNOFF PASS
+ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record`` (routing 6 of 6 items, drc 3 of 3, lvs 7 of 7). With the partition's
+``SIGNOFF PASS`` of ``release3``, both levels of that build pass the sign-off
+command. The top was finished by hand (section 5), so this is not yet a
+``make signoff`` from a clean checkout, and main is not released.

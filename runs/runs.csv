@@ -91,3 +91,4 @@ port-release3,ecrx_port,release,28.8,,6.3,,0,,"signoff run signoff/ecrx_port.tom
 eco-route-a4,ecrx_top,eco,,,,,,,"release3's repair route continued by hand from the check of attempt 3 with eco_route.py of e67f39e: the repeated pair sent clk_tap_8_out with u_scheduler/net16086 to attempt 4; 2 nets routed, 0 router violations; check 683 markers, 0 caused by the route; 1259 nets touched in 4 attempts; top-eco's remaining steps as make -n printed them; top-eco-slew-steps: 2 resized, 5 new cells, no trunk short, 12 nets routed with 54595 held, check 2 caused, attempt 2 with 2 nets, 0 caused"
 top-signoff7,ecrx_top,signoff,28.9,0.0,10.0,,0,,"make -o top-handoff top-signoff on release3's top (eco-route-a4), 32.5 min beside the top checks: SIGNOFF FAIL, 27 passed; routing and drc failed only on their pending rows (nothing fails under them); lvs clean; setup +28.9 ps at SS, hold +18.7 ps at SS and +10.0 ps at FF, shift setup +2.86 ns, clock slew 48.6 ps, static drop 0.63%, 180.2 mW, clock skew 115.4 ps, 0 judged DRC markers, 409,766 stock markers in 19 rules"
 top-checks2,ecrx_top,checks,12.9,0.0,3.1,,,,"top checks of release3 (make -o top-eco-slew): wire comparison 0 untouched nets moved of 53,337, 647 touched routed again, 623 new; top trunk 4.16% below M6 (280.5 um), skew 318.7 ps SS and 202.8 ps FF; check_top_floorplan met; SLVT 18.8% and 27.7%; reset_sim 33 known; scan flush 29 chains of 36,436 flops; flat timing PASS: func SS +12.9, func FF hold +6.3, shift SS +2571.8, shift FF hold +3.1 ps, 29 excepted, 0 unconstrained"
+top-signoff8,ecrx_top,signoff,28.9,0.0,10.0,,0,,"signoff run signoff/ecrx_top.toml -j 12 --record on release3's top (eco-route-a4) at 968d936, pending rows removed, 30 min 57 s: SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; routing 6 of 6, drc 3 of 3, lvs clean"

@@ -58,11 +58,12 @@ check changed (`e67f39e`), and the top finished by hand in the same clone
 with that commit (`eco-route-a4`). Its sign-off (`top-signoff7`) found
 nothing under the pending rows of the top's `routing` and `drc` checks, so
 both rows are removed, and every project check passed on it (`top-checks2`).
-Neither level has been signed off by one `make signoff` of main from a clean
-checkout since: the top of `release3` was finished by hand, and its
-sign-off ran while the rows still stood, so it printed SIGNOFF FAIL on them.
-The design is therefore not yet signed off; the open items below say what
-is left.
+Run again with the rows removed, the top's sign-off printed
+`SIGNOFF PASS ecrx_top: 29 passed` (`top-signoff8`), so both levels of that
+build pass the sign-off command. The top of `release3` was finished by hand,
+however, and no `make signoff` of main has run through from a clean
+checkout: the design is not yet signed off, and the open items below say
+what is left.
 
 The figures below come from the runs named in the last column, recorded in
 `runs/runs.csv`: the partition of `release3` (the same figures as
@@ -98,7 +99,7 @@ holds the figures that each level's sign-off run wrote with `--record`.
 
 | Closed | Open |
 |---|---|
-| sign-off of the partition (SIGNOFF PASS, again in `release3`, and its release bars, `port-release3`); the top's `routing` and `drc` checks (nothing fails under their pending rows on `release3`'s top, `top-signoff7`, rows removed); the hand-off check of both levels (every figure equal to sign-off's, `handoff4`); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires; release 1.0 (not signed off) | a sign-off run of the top that prints SIGNOFF PASS (`top-signoff8`, with the rows removed, see below); `make signoff` and `make handoff` run through from a clean checkout of main (`release3` was stopped in the top's repair route and finished by hand); the top's hand-off manifest on a hand-run stage; the top's release bars |
+| sign-off of the partition (SIGNOFF PASS, again in `release3`, and its release bars, `port-release3`); the top's `routing` and `drc` checks (nothing fails under their pending rows on `release3`'s top, `top-signoff7`, rows removed); the hand-off check of both levels (every figure equal to sign-off's, `handoff4`); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires; release 1.0 (not signed off) | `make signoff` and `make handoff` run through from a clean checkout of main (`release3` was stopped in the top's repair route and finished by hand); the top's hand-off manifest on a hand-run stage; the top's release bars |
 
 ## Tools
 
@@ -142,6 +143,6 @@ folder elsewhere.
 
 | Item | State |
 |---|---|
-| Sign-off of main | `top-signoff7` on `release3`'s top printed SIGNOFF FAIL only because nothing failed under the pending rows of `routing` and `drc`; the rows are removed, and the same top's sign-off with them removed is `top-signoff8` (run record *Release 1.0: make signoff from a clean checkout*, section 6) |
+| Sign-off of main | on `release3`'s top, finished by hand, the sign-off with the rows removed printed `SIGNOFF PASS ecrx_top: 29 passed` (`top-signoff8`, run record *Release 1.0: make signoff from a clean checkout*, section 6); not yet from one `make signoff` of a clean checkout |
 | Release of main | `make signoff` from a clean checkout of `b426078` (`release3`) was stopped in the top's repair route, whose check could not clear a short at a pin under a trunk wire; the top was finished by hand with the changed check of `e67f39e` (`eco-route-a4`). No `make signoff` of main has run through from a clean checkout, and main is not released; release 1.0 (`391beb8`) is not signed off |
 | Top's hand-off manifest | not written on `release3`'s top, since the views stage run by hand wrote no stamp (`handoff4`); the files and their check are complete |
