@@ -480,8 +480,9 @@ The open items are given in the table below, each with its figure and run.
 On the top of ``release3``, finished by hand (run ``top-signoff7``), the
 partition passes the sign-off command and the top fails only on the pending
 rows of its routing and DRC checks, under which nothing failed; both rows
-are removed at this commit, and every project check passes there. The
-block is not signed off, since no single ``make signoff`` of this commit
+are removed at this commit, and every project check passes there. With
+the rows removed, the top's sign-off printed SIGNOFF PASS (run
+``top-signoff8``). The block is not signed off, since no single ``make signoff`` of this commit
 from a clean checkout has run. Release 1.0 (commit ``391beb8``) is not
 signed off either: both levels pass the sign-off command there, but it
 fails the top's trunk share and the repair's wire comparison, which this
