@@ -411,9 +411,9 @@ The hand-off check (HC) reads each level's handed-over netlist, SPEF and
 constraints in a fresh ``sta`` session, the top with the partition's Liberty
 view as its macro, and compares setup and hold WNS with sign-off at SS and
 FF in both modes, each corner with its own constraints file. A figure
-passes within 5 ps. The table below gives the last full check (run
-``handoff4``, on the partition of ``release3`` and its top finished by
-hand, ``top-signoff7``), in ps.
+passes within 5 ps. The table below gives the check of the release run
+(``handoff5``, after ``make signoff`` of release 1.1 from a clean
+checkout), in ps.
 
 =============  =====  ======  ===========  ==========  ===========  ==========
 Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
@@ -423,9 +423,9 @@ Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
 ``ecrx_port``  shift  SS      3,714.3      3,714.3     25.0         25.0
 ``ecrx_port``  shift  FF      3,841.8      3,841.8     6.3          6.3
 ``ecrx_top``   func   SS      28.9         28.9        18.7         18.7
-``ecrx_top``   func   FF      221.5        221.5       10.0         10.0
+``ecrx_top``   func   FF      221.5        221.5       10.1         10.1
 ``ecrx_top``   shift  SS      2,864.8      2,864.8     18.7         18.7
-``ecrx_top``   shift  FF      3,381.4      3,381.4     10.0         10.0
+``ecrx_top``   shift  FF      3,381.4      3,381.4     10.1         10.1
 =============  =====  ======  ===========  ==========  ===========  ==========
 
 Every figure equals sign-off's. The run before (``handoff3``) had failed
@@ -476,28 +476,26 @@ The block relies on the conditions below, which lie outside it.
 13. Open items
 ==============
 
-The open items are given in the table below, each with its figure and run.
-On the top of ``release3``, finished by hand (run ``top-signoff7``), the
-partition passes the sign-off command and the top fails only on the pending
-rows of its routing and DRC checks, under which nothing failed; both rows
-are removed at this commit, and every project check passes there. With
-the rows removed, the top's sign-off printed SIGNOFF PASS (run
-``top-signoff8``). The block is not signed off, since no single ``make signoff`` of this commit
-from a clean checkout has run. Release 1.0 (commit ``391beb8``) is not
-signed off either: both levels pass the sign-off command there, but it
-fails the top's trunk share and the repair's wire comparison, which this
-commit closes.
+Release 1.1 (commit ``efe8777``) is signed off: one ``make signoff`` from a
+clean checkout (run ``release4``) passed the sign-off command on both
+levels and every project check, ``make handoff`` in the same checkout
+passed its view check (``handoff5``), and the release bars of both levels
+passed (``port-release4``, ``top-release4``). No target is open. Release
+1.0 (commit ``391beb8``) is not signed off: it failed the top's trunk share
+and the repair's wire comparison, which release 1.1 closes. The table
+below gives what integration should still know.
 
 =========================================  =====================================================
 Item                                       State
 =========================================  =====================================================
-Release of this commit                     ``release3`` (clean checkout of ``b426078``) was
-                                           stopped in the top's repair route and finished
-                                           by hand with the next commit; no ``make signoff``
-                                           of this commit from a clean checkout has run
-Top's hand-off manifest                    not written on ``release3``'s top: the manifest
-                                           needs the views stage's stamp, which the stage
-                                           run by hand did not write (``handoff4``)
+Hand-off manifests                         name the commit ``efe8777...-dirty``, since the
+                                           sign-off run's ``--record`` changed one figure of
+                                           ``runs/signoff.csv`` before ``make handoff``
+Estimates                                  the figures of section 11 rest on the SRAM's
+                                           typical view
+Hold at FF                                 +3.1 ps in flat timing, +6.3 ps in the partition
+                                           (``top-checks3``, ``port-signoff5``): met, with
+                                           little margin
 Keep-out in the top's abstract             the LEF blocks the keep-out with the rest of the
                                            outline (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)

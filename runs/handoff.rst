@@ -236,3 +236,37 @@ The failing cases were rejected as before:
 The two causes of section 8 are therefore closed on this build. ``make
 handoff`` itself, from a clean checkout with every stage stamped, has not
 yet run on these files.
+
+10. Run on release4 (handoff5)
+==============================
+
+``make handoff`` in the clone of ``release4`` (commit ``efe8777``), right
+after its ``make signoff``, from 02:28:05 to 02:33:53 UTC. Every stage of
+both levels was current, so nothing was built again; the files of both
+levels were collected, and each manifest lists its 16 files with the stage
+stamps and the sign-off report that they come from. The manifests name the
+commit ``efe8777...-dirty``, since the sign-off run's ``--record`` had
+changed one figure of ``runs/signoff.csv`` in the clone (run record
+*Release 1.0: make signoff from a clean checkout*, section 7). The check
+passed on both levels, every figure equal to sign-off's, in ps:
+
+=============  =====  ======  ======  ========  ======  ========
+Level          Mode   Corner  Setup   Sign-off  Hold    Sign-off
+=============  =====  ======  ======  ========  ======  ========
+``ecrx_port``  func   SS      28.8    28.8      25.0    25.0
+``ecrx_port``  func   FF      156.3   156.3     6.3     6.3
+``ecrx_port``  shift  SS      3714.3  3714.3    25.0    25.0
+``ecrx_port``  shift  FF      3841.8  3841.8    6.3     6.3
+``ecrx_top``   func   SS      28.9    28.9      18.7    18.7
+``ecrx_top``   func   FF      221.5   221.5     10.1    10.1
+``ecrx_top``   shift  SS      2864.8  2864.8    18.7    18.7
+``ecrx_top``   shift  FF      3381.4  3381.4    10.1    10.1
+=============  =====  ======  ======  ========  ======  ========
+
+``make test_handoff_check`` then rejected its failing cases:
+
+::
+
+    FAIL  func SS: hold WNS -49.0 ps against sign-off's 18.7 ps, -67.7 ps is outside the tolerance
+    FAIL  func SS: the SPEF leaves 53920 drivers unannotated and 5693 partly annotated
+    test_handoff_check: wrong corner and other level's SPEF rejected as they must be

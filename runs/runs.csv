@@ -92,3 +92,10 @@ eco-route-a4,ecrx_top,eco,,,,,,,"release3's repair route continued by hand from 
 top-signoff7,ecrx_top,signoff,28.9,0.0,10.0,,0,,"make -o top-handoff top-signoff on release3's top (eco-route-a4), 32.5 min beside the top checks: SIGNOFF FAIL, 27 passed; routing and drc failed only on their pending rows (nothing fails under them); lvs clean; setup +28.9 ps at SS, hold +18.7 ps at SS and +10.0 ps at FF, shift setup +2.86 ns, clock slew 48.6 ps, static drop 0.63%, 180.2 mW, clock skew 115.4 ps, 0 judged DRC markers, 409,766 stock markers in 19 rules"
 top-checks2,ecrx_top,checks,12.9,0.0,3.1,,,,"top checks of release3 (make -o top-eco-slew): wire comparison 0 untouched nets moved of 53,337, 647 touched routed again, 623 new; top trunk 4.16% below M6 (280.5 um), skew 318.7 ps SS and 202.8 ps FF; check_top_floorplan met; SLVT 18.8% and 27.7%; reset_sim 33 known; scan flush 29 chains of 36,436 flops; flat timing PASS: func SS +12.9, func FF hold +6.3, shift SS +2571.8, shift FF hold +3.1 ps, 29 excepted, 0 unconstrained"
 top-signoff8,ecrx_top,signoff,28.9,0.0,10.0,,0,,"signoff run signoff/ecrx_top.toml -j 12 --record on release3's top (eco-route-a4) at 968d936, pending rows removed, 30 min 57 s: SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; routing 6 of 6, drc 3 of 3, lvs clean"
+release4,both,signoff,,,,,,,"make signoff from a clean checkout of efe8777 with the locked limits beside it, 22:00:33 to 02:28:05 UTC, 4 h 27 min, exit 0, nothing run by hand: partition SIGNOFF PASS (28 passed), trunk 3.40%, floorplan, scan flush pass; top repair route clean in 3 attempts (1257 nets touched), slew pass clean in 2; top SIGNOFF PASS (29 passed); every top check passes; release 1.1"
+port-signoff5,ecrx_port,signoff,28.8,0.0,6.3,,0,,"partition sign-off in release4 (make signoff_port, --record): SIGNOFF PASS ecrx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; hold +25.0 ps at SS, +6.3 ps at FF, shift +3.71 ns, drop 0.82%, 28.47 mW, same figures as port-signoff4"
+port-release4,ecrx_port,release,28.8,,6.3,,0,,"signoff run signoff/ecrx_port.toml --release -j 4 on release4's clone, beside the top's build, 14.6 min: SIGNOFF PASS ecrx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults"
+top-signoff9,ecrx_top,signoff,28.9,0.0,10.1,,0,,"top sign-off in release4 (make top-signoff, --record): SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; hold +18.7 ps at SS, +10.1 ps at FF, shift setup +2.86 ns, clock slew 48.6 ps, clock skew 115.4 ps, drop 0.63%, 180.2 mW, 53433 cells, 0 judged DRC markers (409,764 stock), LVS clean"
+top-checks3,ecrx_top,checks,12.9,0.0,3.1,,,,"top checks in release4: wire comparison 0 untouched nets changed, 645 touched routed again, 623 new; trunk 4.17% below M6 (281.2 um), skew 318.7 ps SS and 202.8 ps FF; check_top_floorplan met; SLVT 18.8% and 27.7%; reset_sim 33 known; scan flush 29 chains of 36,436 flops; flat timing PASS: func SS +12.9, func FF hold +6.3, shift SS +2571.8, shift FF hold +3.1 ps, 29 excepted, 0 unconstrained"
+handoff5,both,handoff,,,,,,,"make handoff and make test_handoff_check in release4's clone after make signoff: every stage current, 16 files and a manifest with stage stamps for each level, view check PASS on both levels with every figure equal to sign-off's; failing cases rejected"
+top-release4,ecrx_top,release,28.9,,10.1,,0,,"signoff run signoff/ecrx_top.toml --release -j 12 on release4's clone, started after the top's sign-off, beside the top checks and the hand-off, 25.9 min: SIGNOFF PASS ecrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults"

@@ -20,7 +20,7 @@ ecrx_top,core_area_um2,139186
 ecrx_top,die_area_um2,141090
 ecrx_top,excepted_endpoints,5036
 ecrx_top,exceptions,26
-ecrx_top,hold_slack_ns,0.010026
+ecrx_top,hold_slack_ns,0.010055
 ecrx_top,max_delays_ns,10.9645
 ecrx_top,period_ns,0.9645
 ecrx_top,power_mw,180.151
