@@ -107,6 +107,7 @@ port-floorplan-steps:
 place: floorplan
 	@$(STAGE) place --stamp $(PORT_BUILD)/place.stamp \
 	  --inputs $(PORT_BUILD)/floorplan.stamp $(PORT_SETTINGS) flow/ecrx_port/scan_stitch.tcl flow/ecrx_port/post_place.tcl \
+	           flow/ecrx_port/post_global_place.tcl flow/spares/spares.tcl flow/spares/spare_sites.py \
 	           flow/ecrx_port/buffer_tree.tcl flow/ecrx_port/scan_enable.tcl \
 	  --outputs $(PORT_RESULTS)/3_place.odb --text '$(PORT_TOOLS) $(PORT_ORFS)' \
 	  -- $(MAKE) --no-print-directory port-place-steps
@@ -124,7 +125,7 @@ cts: place
 	@$(STAGE) cts --stamp $(PORT_BUILD)/cts.stamp \
 	  --inputs $(PORT_BUILD)/place.stamp $(PORT_SETTINGS) $(PORT_BACKEND) \
 	           flow/ecrx_port/clock_tree.tcl flow/ecrx_port/cts_post.tcl flow/ecrx_port/buffer_tree.tcl \
-	           flow/ecrx_port/scan_order.tcl \
+	           flow/ecrx_port/scan_order.tcl flow/spares/spares_hold.tcl \
 	  --outputs $(PORT_RESULTS)/4_cts.odb --text '$(PORT_TOOLS) $(PORT_ORFS)' \
 	  -- $(MAKE) --no-print-directory port-cts-steps
 
@@ -284,7 +285,7 @@ route_picture: finish
 
 .PHONY: signoff_port
 signoff_port: views
-	signoff run signoff/ecrx_port.toml --record --out $(BUILD)/signoff/ecrx_port_full
+	signoff run signoff/ecrx_port.toml --out $(BUILD)/signoff/ecrx_port_full
 
 # Placed timing in the functional mode, and a picture
 PICTURE_PYTHON ?= $(PYTHON_EXE)
@@ -316,12 +317,44 @@ port-place-report:
 PORT_CHECK = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
              --placed $(PORT_RESULTS)/3_place.odb --synth $(PORT_RESULTS)/1_synth.odb
 
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Every register within 30 um of a spare cluster, each cluster whole and on
+# its own ties, on the routed database of each level
+SPARE_CHECK = $(OPENROAD) -python -no_splash -exit scripts/spare_coverage.py
+
+.PHONY: spare_coverage top-spare-coverage test_spare_coverage
+spare_coverage: finish
+	$(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb
+
+top-spare-coverage: top-eco-slew
+	$(SPARE_CHECK) --odb $(TOP_FINAL)/6_final.odb
+
+# The check must pass the placed partition and reject it with two clusters
+# left, one of them a cell short and the other with an input on the logic
+test_spare_coverage: place
+	$(SPARE_CHECK) --odb $(PORT_RESULTS)/3_place.odb --placed
+	$(OPENROAD) -python -no_splash -exit tests/cases/spare_coverage/break_spares.py \
+	  --placed $(PORT_RESULTS)/3_place.odb --out $(PORT_BUILD)/broken_spares.odb
+	@if $(SPARE_CHECK) --odb $(PORT_BUILD)/broken_spares.odb --placed > $(PORT_BUILD)/broken_spares.log 2>&1; then \
+	  cat $(PORT_BUILD)/broken_spares.log; echo "test_spare_coverage: the broken database passed the check"; exit 1; \
+	fi
+	@cat $(PORT_BUILD)/broken_spares.log
+	@for message in "registers are farther than 30 um from every cluster" "differs from the mix: missing ['xor2']" \
+	    "nand2_0/A is on" "not a tie of its cluster"; do \
+	  grep -qF "$$message" $(PORT_BUILD)/broken_spares.log \
+	    || { echo "test_spare_coverage: no '$$message' for the broken database"; exit 1; }; \
+	done
+	@echo "test_spare_coverage: far registers, a short cluster and a loose input rejected as they must be"
+
 .PHONY: check_floorplan test_check_floorplan
 check_floorplan: place
 	$(PORT_CHECK) --settings flow/ecrx_port/config.mk
 
-# The check must reject a partition routed above M6, an open supply pin and
-# two banks on one place
+# The check must reject a partition routed above M6, an open supply pin, two
+# banks on one place and a plain flop that is no spare
 test_check_floorplan: place
 	@if $(PORT_CHECK) --settings tests/cases/check_floorplan/routing_m7.mk; then \
 	  echo "test_check_floorplan: routing_m7.mk passed the check"; exit 1; \
@@ -340,7 +373,9 @@ test_check_floorplan: place
 	  || { echo "test_check_floorplan: open supply passed the check"; exit 1; }
 	@grep -q "illegal" $(PORT_BUILD)/broken_place.log \
 	  || { echo "test_check_floorplan: stacked banks passed the check"; exit 1; }
-	@echo "test_check_floorplan: open supply and stacked banks rejected as they must be"
+	@grep -q "^FAIL  flop loose_flop .* is not a scan flop" $(PORT_BUILD)/broken_place.log \
+	  || { echo "test_check_floorplan: a plain flop that is no spare passed the check"; exit 1; }
+	@echo "test_check_floorplan: open supply, stacked banks and a plain flop rejected as they must be"
 
 # SLVT share of each routed level, at most 32% each
 SLVT_CHECK = $(OPENROAD) -python -no_splash -exit scripts/slvt_share.py
@@ -399,8 +434,9 @@ ci-units:
 ci-bench:
 	signoff run signoff/ecrx_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/bench
 
-# Partition through placement, its constraints and taps, and its floorplan targets
-ci-port: place check_floorplan test_check_floorplan
+# Partition through placement, its constraints and taps, its floorplan targets
+# and the spare check's failing case
+ci-port: place check_floorplan test_check_floorplan test_spare_coverage
 	signoff run signoff/ecrx_port.toml --early $(PORT_RESULTS)/3_place.odb -j 4 --out $(CI_OUT)/early_port
 
 # Top level on stand-in partition views, through global placement, against the

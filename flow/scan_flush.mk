@@ -37,8 +37,8 @@ top-scan-flush:
 
 SCAN_FLUSH_CASES = tests/cases/scan_flush
 
-# Every chain of broken_chains.v has one fault, and unknown_pin.v cannot be
-# elaborated. Both runs must fail, each with its own messages.
+# Every chain of broken_chains.v has one fault, it holds a plain flop that is
+# no spare, and unknown_pin.v cannot be elaborated. Both runs must fail, each with its own messages.
 test_scan_flush:
 	@mkdir -p $(SCAN_FLUSH_BUILD)
 	@if $(SCAN_FLUSH) --top ecrx_port --netlist $(SCAN_FLUSH_CASES)/broken_chains.v \
@@ -47,7 +47,8 @@ test_scan_flush:
 	fi
 	@cat $(SCAN_FLUSH_BUILD)/broken_chains.log
 	@for message in "chain 0: mismatch" "chain 1: scan_out unknown" "chain 2: clocks clk, pclk, expected clk alone" \
-	    "chain 3: missing" "1 of 9 scan flops are on no chain" "scan_flush: FAIL, 4 of 4 chains failed"; do \
+	    "chain 3: missing" "1 of 9 scan flops are on no chain" "scan_flush: FAIL, 4 of 4 chains failed" \
+	    "1 flops with a scan twin are not scan flops, such as loose_flop" "not in chains: 1 spare flops (spare_*)"; do \
 	  grep -qF "$$message" $(SCAN_FLUSH_BUILD)/broken_chains.log \
 	    || { echo "test_scan_flush: no '$$message' for broken_chains.v"; exit 1; }; \
 	done

@@ -39,6 +39,10 @@ BANK_CTRL   = r"g_lane\\\[{lane}\\\]\.u_bank/"
 FIRST_STAGE = re.compile(r"(^|[/.])meta(\$|$)")
 UNSCANNED   = re.compile(r"^DFFASRHQN")      # asynchronous reset, only in reset_sync
 
+# Spare flops stay out of the chains, so that a metal-only change can take one
+# without restitching them. The prefix is the flow's, and nothing else has it.
+SPARE_PREFIX = "spare_"
+
 failures = []
 
 
@@ -88,8 +92,14 @@ def check_utilization(block, synth_block, dbu):
         if match:
             twin = db.findMaster("SDF{}x{}_ASAP7_75t_{}".format(*match.groups()))
             start += um(twin.getWidth() - master.getWidth(), dbu) * um(master.getHeight(), dbu)
+
+    # Spares come in after global placement, on the core that synthesis sized
+    spares = sum(um(inst.getMaster().getWidth(), dbu) * um(inst.getMaster().getHeight(), dbu)
+                 for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX))
+    start += spares
     ratio = start / core_area
-    message = f"starting utilization {ratio:.1%} of {core_area:.0f} um2 (target {UTILIZATION:.0%})"
+    message = (f"starting utilization {ratio:.1%} of {core_area:.0f} um2 with {spares:.1f} um2 of spares "
+               f"(target {UTILIZATION:.0%})")
     if abs(ratio - UTILIZATION) > UTILIZATION_TOL:
         fail(message)
     else:
@@ -266,9 +276,11 @@ def check_chains(block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     others = [inst for inst in block.getInsts()
               if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
+    spares = {inst.getName() for inst in others if inst.getName().startswith(SPARE_PREFIX)}
     for inst in others:
-        if not UNSCANNED.match(inst.getMaster().getName()):
+        if not UNSCANNED.match(inst.getMaster().getName()) and inst.getName() not in spares:
             fail(f"flop {inst.getName()} ({inst.getMaster().getName()}) is not a scan flop")
+    print(f"info  {len(spares)} spare flops ({SPARE_PREFIX}*) kept out of the chains")
 
     # Scan enables of the flops and of the RTL's clock gates, through buffers only
     loose = [inst.getName() for inst in block.getInsts()

@@ -36,6 +36,10 @@ TOP_CHAINS       = {"clk": [24, 25, 26, 27], "pclk": [28]}
 DECODER     = "u_decoder/"
 FIRST_STAGE = re.compile(r"(^|[/.])meta(\$|$)")
 UNSCANNED   = re.compile(r"^DFFASRHQN")      # asynchronous reset, only in reset_sync
+
+# Spare flops stay out of the chains, so that a metal-only change can take one
+# without restitching them. The prefix is the flow's, and nothing else has it.
+SPARE_PREFIX = "spare_"
 WEST_PINS   = re.compile(r"^(apb_|pclk$|presetn$|irq$|test_mode$|scan_)")
 
 failures = []
@@ -404,8 +408,11 @@ def check_scan_enable(block, partitions):
     others = [inst for inst in block.getInsts()
               if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())
               and not UNSCANNED.match(inst.getMaster().getName())]
+    spares = {inst.getName() for inst in others if inst.getName().startswith(SPARE_PREFIX)}
     for inst in others:
-        fail(f"flop {inst.getName()} ({inst.getMaster().getName()}) is not a scan flop")
+        if inst.getName() not in spares:
+            fail(f"flop {inst.getName()} ({inst.getMaster().getName()}) is not a scan flop")
+    print(f"info  {len(spares)} spare flops ({SPARE_PREFIX}*) kept out of the chains")
 
     # Through buffers only, since an inverted enable would shift in capture
     pins = [inst.findITerm("SE") for inst in block.getInsts() if re.match(r"(SDF|ICG)", inst.getMaster().getName())]

@@ -37,6 +37,12 @@ CLOCKS = ("clk", "pclk")
 
 # Both clocks run at 100 MHz, pclk 3 ns behind clk. Each chain is driven 2 ns
 # after the rising edge of its clock and sampled 1 ns before the next one.
+# Spare flops stay out of the chains, so that a metal-only change can take
+# one without restitching; every other flop that has a scan twin must be on a
+# chain
+SPARE_PREFIX = "spare_"
+SCAN_TWIN    = re.compile(r"DFF[HL]QNx[123]$")
+
 PERIOD_NS = 10
 RISE_NS = {"clk": 5, "pclk": 8}
 DRIVE_AFTER_NS = 2
@@ -479,14 +485,20 @@ class Design:
                 names += self.scan_flops(self.modules[instance.cell], f"{prefix}{instance.name}/")
         return names
 
-    def other_state(self, module, counts=None):
-        counts = {} if counts is None else counts
+    def other_state(self, module, counts=None, prefix=""):
+        counts = {"spares": 0, "loose": [], "cells": {}} if counts is None else counts
         for instance in module.instances:
             base = base_name(instance.cell)
             if instance.cell in self.modules:
-                self.other_state(self.modules[instance.cell], counts)
-            elif re.match(r"(DFF|DHL|DLL)", base):
-                counts[instance.cell] = counts.get(instance.cell, 0) + 1
+                self.other_state(self.modules[instance.cell], counts, f"{prefix}{instance.name}/")
+            elif not re.match(r"(DFF|DHL|DLL)", base):
+                continue
+            elif instance.name.startswith(SPARE_PREFIX):
+                counts["spares"] += 1
+            elif SCAN_TWIN.match(base):
+                counts["loose"].append(prefix + instance.name)
+            else:
+                counts["cells"][instance.cell] = counts["cells"].get(instance.cell, 0) + 1
         return counts
 
 
@@ -686,6 +698,9 @@ if off_chain:
 if len(on_chains) != len(set(on_chains)):
     level_problems.append(f"{len(on_chains) - len(set(on_chains))} scan flops are on two chains")
 unscanned = design.other_state(top)
+if unscanned["loose"]:
+    level_problems.append(f"{len(unscanned['loose'])} flops with a scan twin are not scan flops, "
+                          f"such as {unscanned['loose'][0]}")
 
 # ------------------------------------------------------------------------------
 # Pattern and bench
@@ -815,8 +830,10 @@ for chain in chains:
         lines.append(f"chain {chain['index']}: {problem}")
 for problem in level_problems:
     lines.append(f"{args.top}: {problem}")
-for cell, count in sorted(unscanned.items()):
+for cell, count in sorted(unscanned["cells"].items()):
     lines.append(f"not in chains: {count} {cell}, flops without a scan twin")
+if unscanned["spares"]:
+    lines.append(f"not in chains: {unscanned['spares']} spare flops ({SPARE_PREFIX}*)")
 if failed or level_problems:
     lines.append(f"scan_flush: FAIL, {failed} of {width} chains failed"
                  f"{', ' + '; '.join(level_problems) if level_problems else ''}")

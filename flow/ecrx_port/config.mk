@@ -64,7 +64,7 @@ export MAX_ROUTING_LAYER  = M6
 # ==============================================================================
 
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PORT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PORT_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL        = $(PORT_DIR)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/post_place.tcl
 

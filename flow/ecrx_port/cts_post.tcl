@@ -16,6 +16,7 @@ clock_banks $block BUFx12_ASAP7_75t_L
 # ==============================================================================
 
 source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] .. spares spares_hold.tcl]
 
 # ==============================================================================
 # Constraints on the built tree

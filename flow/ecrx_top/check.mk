@@ -16,7 +16,8 @@ check_top_floorplan: top-place
 check_top_global_place: top-global-place
 	$(TOP_CHECK) --placed $(TOP_RESULTS)/3_3_place_gp.odb --global-placement
 
-# The check must reject a 15 um channel and two crossed scan inputs
+# The check must reject a 15 um channel, two crossed scan inputs and a plain
+# flop that is no spare
 test_check_top_floorplan: top-global-place
 	mkdir -p $(TOP_CHECK_BUILD)
 	$(OPENROAD) -python -no_splash -exit tests/cases/check_top_floorplan/break_placed.py \
@@ -30,4 +31,6 @@ test_check_top_floorplan: top-global-place
 	  || { echo "test_check_top_floorplan: the 15 um channel passed the check"; exit 1; }
 	@grep -q "^FAIL  scan_in and scan_out.* u_port1/scan_in\[0\] from port scan_in\[5\]" $(TOP_CHECK_BUILD)/broken_place.log \
 	  || { echo "test_check_top_floorplan: the crossed scan inputs passed the check"; exit 1; }
-	@echo "test_check_top_floorplan: wide channel and crossed scan inputs rejected as they must be"
+	@grep -q "^FAIL  flop loose_flop .* is not a scan flop" $(TOP_CHECK_BUILD)/broken_place.log \
+	  || { echo "test_check_top_floorplan: a plain flop that is no spare passed the check"; exit 1; }
+	@echo "test_check_top_floorplan: wide channel, crossed scan inputs and a plain flop rejected as they must be"

@@ -141,6 +141,7 @@ foreach pin [get_pins -of_objects [get_cells u_port*] -filter "name == clk"] {
 # Repair
 # ==============================================================================
 
+source [file join [file dirname [info script]] .. spares spares_hold.tcl]
 repair_timing_helper
 source [file join [file dirname [info script]] legalise_prep.tcl]
 detailed_placement

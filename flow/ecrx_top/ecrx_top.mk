@@ -101,7 +101,8 @@ top-global-place: top-floorplan
 	@$(STAGE) top-global-place --stamp $(TOP_BUILD)/global_place.stamp \
 	  --inputs $(TOP_BUILD)/floorplan.stamp $(TOP_SETTINGS) \
 	           flow/ecrx_top/keepout_lift.tcl flow/ecrx_top/keepout_restore.tcl flow/ecrx_top/legalise_prep.tcl \
-	           flow/ecrx_top/post_global_place.tcl flow/ecrx_top/scan_stitch.tcl \
+	           flow/ecrx_top/post_global_place.tcl flow/ecrx_top/scan_stitch.tcl flow/ecrx_top/scan_enable_tree.tcl \
+	           flow/spares/spares.tcl flow/spares/spare_sites.py \
 	  --outputs $(TOP_RESULTS)/3_3_place_gp.odb --text '$(TOP_TOOLS) $(TOP_ORFS)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-global-place-steps
 
@@ -115,7 +116,7 @@ top-place: top-floorplan
 	  --inputs $(TOP_BUILD)/floorplan.stamp $(TOP_SETTINGS) \
 	           flow/ecrx_top/keepout_lift.tcl flow/ecrx_top/keepout_restore.tcl flow/ecrx_top/legalise_prep.tcl \
 	           flow/ecrx_top/post_global_place.tcl flow/ecrx_top/scan_stitch.tcl flow/ecrx_top/scan_enable_tree.tcl \
-	           flow/ecrx_top/long_wires.tcl \
+	           flow/ecrx_top/long_wires.tcl flow/spares/spares.tcl flow/spares/spare_sites.py \
 	           flow/ecrx_top/report_place.tcl flow/ecrx_top/picture.py \
 	  --outputs $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/place_report.txt $(TOP_BUILD)/ecrx_top_place.png \
 	  --text '$(TOP_TOOLS) $(TOP_ORFS)' \
@@ -151,6 +152,7 @@ top-cts: top-place
 	  --inputs $(TOP_BUILD)/place.stamp $(TOP_SETTINGS) $(TOP_BACKEND) \
 	           flow/ecrx_top/clock_tree.tcl flow/ecrx_top/cts_post.tcl flow/ecrx_top/legalise_prep.tcl \
 	           flow/ecrx_top/cts_shift.tcl flow/ecrx_top/flow_shift.sdc constraints/ecrx_top_shift.sdc \
+	           flow/spares/spares_hold.tcl \
 	  --outputs $(TOP_RESULTS)/4_cts.odb --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_SHIFT_REPAIR)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-cts-steps
 
@@ -439,14 +441,25 @@ top-clock-trunk: top-eco-slew
 # a make of its own, the partition first
 .PHONY: top-signoff signoff
 top-signoff: top-handoff
-	signoff run signoff/ecrx_top.toml -j 12 --record --out $(BUILD)/signoff/ecrx_top_full
+	signoff run signoff/ecrx_top.toml -j 12 --out $(BUILD)/signoff/ecrx_top_full
 
 # Every check of both levels runs, and any failing one fails the target
 signoff:
-	$(MAKE) --no-print-directory -k signoff_port clock_trunk check_floorplan scan_flush; \
+	$(MAKE) --no-print-directory -k signoff_port clock_trunk check_floorplan scan_flush spare_coverage; \
 	port=$$?; \
 	$(MAKE) --no-print-directory -k top-signoff top-eco-wires top-clock-trunk check_top_floorplan slvt \
-	  reset_sim scan_flush_top flat_timing && exit $$port
+	  reset_sim scan_flush_top flat_timing top-spare-coverage && exit $$port
+
+# The figures that the record check compares against, from a sign-off run of
+# each level on the closing databases. This rewrites runs/signoff.csv, which
+# is committed ahead of the release commit, so that the release run's make
+# signoff judges the record and leaves the checkout clean.
+.PHONY: signoff-record
+signoff-record:
+	$(MAKE) --no-print-directory views
+	signoff run signoff/ecrx_port.toml --record --out $(BUILD)/signoff/ecrx_port_record
+	$(MAKE) --no-print-directory top-handoff
+	signoff run signoff/ecrx_top.toml -j 12 --record --out $(BUILD)/signoff/ecrx_top_record
 
 # Routed layout picture for the run records
 .PHONY: top-route-picture

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# break_placed.py    Placed partition with an open supply and stacked banks
+# break_placed.py    Placed partition with faults for its check
 # ------------------------------------------------------------------------------
 # Run by openroad -python. Writes a copy of the placed database in which one
-# cell's VDD pin is disconnected and one bank is moved onto another, for the
-# floorplan check to reject.
+# cell's VDD pin is disconnected, one bank is moved onto another and a plain
+# flop that is no spare is added, for the floorplan check to reject.
 
 import argparse
 
@@ -29,6 +29,14 @@ x, y = banks[1].getLocation()
 bank.setPlacementStatus("PLACED")
 bank.setLocation(x, y)
 bank.setPlacementStatus("FIRM")
+
+
+# A plain flop that is no spare, beside the first scan flop
+scan_flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+plain = db.findMaster(scan_flop.getMaster().getName().replace("SDFHx1", "DFFHQNx1"))
+loose = odb.dbInst_create(block, plain, "loose_flop")
+loose.setLocation(*scan_flop.getLocation())
+loose.setPlacementStatus("PLACED")
 
 odb.write_db(db, args.out)
 print(f"break_placed: opened {cell.getName()} VDD, moved {bank.getName()} onto {banks[1].getName()}")

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# break_placed.py    Placed top with a wide channel and crossed chains
+# break_placed.py    Placed top with faults for its check
 # ------------------------------------------------------------------------------
 # Run by openroad -python. Writes a copy of the placed top in which u_port0
 # stands 15 um west of u_port1 and the first two scan inputs of u_port1 are
-# swapped, for the top floorplan check to reject.
+# swapped, with a plain flop that is no spare, for the top floorplan check to
+# reject.
 
 import argparse
 import math
@@ -43,6 +44,14 @@ first.disconnect()
 second.disconnect()
 first.connect(second_net)
 second.connect(first_net)
+
+
+# A plain flop that is no spare, beside the first scan flop
+scan_flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+plain = db.findMaster(scan_flop.getMaster().getName().replace("SDFHx1", "DFFHQNx1"))
+loose = odb.dbInst_create(block, plain, "loose_flop")
+loose.setLocation(*scan_flop.getLocation())
+loose.setPlacementStatus("PLACED")
 
 odb.write_db(db, args.out)
 print(f"break_placed: u_port0 moved {shift / dbu:.3f} um west, channel {channel:.3f} um; "

@@ -28,6 +28,7 @@ module ecrx_port (clk,
  wire q21;
  wire q21_n;
  wire q30;
+ wire spare_00_low;
 
  // Chain 0, the middle flop has its scan enable tied low
  SDFHx1_ASAP7_75t_R f00 (.CLK(clk),
@@ -90,4 +91,14 @@ module ecrx_port (clk,
     .SE(scan_en),
     .SI(scan_in[3]));
  TIELOx1_ASAP7_75t_R tie (.L(scan_out[3]));
+
+ // A plain flop that was never swapped for its scan twin, and a spare flop,
+ // which stays off the chains
+ DFFHQNx1_ASAP7_75t_R loose_flop (.CLK(clk),
+    .QN(),
+    .D(data));
+ TIELOx1_ASAP7_75t_L spare_00_tie_lo (.L(spare_00_low));
+ DFFHQNx1_ASAP7_75t_L spare_00_flop_0 (.CLK(clk),
+    .QN(),
+    .D(spare_00_low));
 endmodule

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# spare_coverage.py    Spare clusters, ties and register coverage
+# ------------------------------------------------------------------------------
+# Run by openroad -python, for its odb module.
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+import odb
+
+PREFIX   = "spare_"
+DISTANCE = 30.0
+
+# Kinds of a cluster and their cells, as the flow inserts them
+MIX = {
+    "nand2_0": "NAND2x1", "nand2_1": "NAND2x1", "nor2_0": "NOR2x1", "nor2_1": "NOR2x1",
+    "inv_0": "INVx1", "inv_1": "INVx1", "aoi22": "AOI22x1", "oai22": "OAI22x1", "xor2": "XOR2x1",
+    "buf_0": "BUFx2", "buf_1": "BUFx4", "flop_0": "DFFHQNx1", "flop_1": "DFFHQNx1",
+    "tie_lo": "TIELOx1", "tie_hi": "TIEHIx1",
+}
+NAME = re.compile(rf"^{PREFIX}(\d+)_(\w+)$")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL  {message}")
+
+
+def passed(message):
+    print(f"pass  {message}")
+
+
+def centre(inst, dbu):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def area(inst, dbu):
+    master = inst.getMaster()
+    return master.getWidth() / dbu * master.getHeight() / dbu
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--distance", type=float, default=DISTANCE)
+    parser.add_argument("--placed", action="store_true",
+                        help="a database from before the clock tree, whose spare flops are not yet dont_touch")
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        sys.exit(f"spare_coverage: FAIL, cannot read {args.odb}")
+    block = chip.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    # Clusters
+    clusters = defaultdict(dict)
+    registers = []
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith("TAPCELL") or master.isFiller():
+            continue
+        cell_area += area(inst, dbu)
+        match = NAME.match(inst.getName())
+        if inst.getName().startswith(PREFIX):
+            if not match:
+                fail(f"{inst.getName()} has the spare prefix but no cluster and kind")
+                continue
+            clusters[match.group(1)][match.group(2)] = inst
+        elif master.isSequential() and not master.getName().startswith("ICG"):
+            registers.append(inst)
+    if not clusters:
+        fail("no spare cells in the database")
+    if not registers:
+        fail("no registers in the database")
+    if failures:
+        return finish()
+
+    spare_area = 0.0
+    for tag, cells in sorted(clusters.items()):
+        kinds = {kind: cell.getMaster().getName().split("_ASAP7")[0] for kind, cell in cells.items()}
+        expected = MIX
+        if kinds != expected:
+            missing = sorted(set(expected) - set(kinds))
+            wrong = sorted(kind for kind in kinds if kind in expected and kinds[kind] != expected[kind])
+            fail(f"cluster {PREFIX}{tag} differs from the mix: missing {missing or '-'}, "
+                 f"other cells {wrong or '-'}, extra {sorted(set(kinds) - set(expected)) or '-'}")
+        spare_area += sum(area(cell, dbu) for cell in cells.values())
+
+        # Ties of the cluster's own cells, outputs free, held from repair
+        ties = {}
+        for kind in ("tie_lo", "tie_hi"):
+            if kind in cells:
+                pin = cells[kind].findITerm("L" if kind == "tie_lo" else "H")
+                ties[kind] = pin.getNet() if pin is not None else None
+        tie_names = {net.getName() for net in ties.values() if net is not None}
+        for kind, cell in sorted(cells.items()):
+            if not cell.isDoNotTouch() and not (args.placed and kind.startswith("flop_")):
+                fail(f"{cell.getName()} is not dont_touch")
+            if kind.startswith("tie_"):
+                continue
+            for iterm in cell.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    if iterm.getNet() is None:
+                        fail(f"{cell.getName()}/{iterm.getMTerm().getName()} has no supply")
+                    continue
+                net = iterm.getNet()
+                pin = f"{cell.getName()}/{iterm.getMTerm().getName()}"
+                if iterm.isOutputSignal():
+                    if net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                        fail(f"{pin} drives a load")
+                elif iterm.getMTerm().getName() == "CLK":
+                    if net is None or net.getSigType() != "CLOCK":
+                        fail(f"{pin} is not on a clock net")
+                elif net is None or net.getName() not in tie_names:
+                    fail(f"{pin} is on {net.getName() if net else 'no net'}, not a tie of its cluster")
+
+    # Coverage
+    # The distance is Manhattan, from a register's centre to the centre of
+    # the nearest cluster's cells.
+    sites = {}
+    for tag, cells in clusters.items():
+        points = [centre(cell, dbu) for cell in cells.values()]
+        sites[tag] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    worst = (0.0, None, None)
+    far = []
+    for inst in registers:
+        x, y = centre(inst, dbu)
+        distance, tag = min((abs(x - sx) + abs(y - sy), tag) for tag, (sx, sy) in sites.items())
+        if distance > worst[0]:
+            worst = (distance, inst.getName(), tag)
+        if distance > args.distance:
+            far.append(inst.getName())
+    message = (f"{len(registers)} registers, each within {args.distance:.0f} um of a cluster: "
+               f"farthest {worst[0]:.1f} um, {worst[1]} from {PREFIX}{worst[2]}")
+    if far:
+        fail(f"{len(far)} of {len(registers)} registers are farther than {args.distance:.0f} um "
+             f"from every cluster, such as {far[0]}; farthest {worst[0]:.1f} um")
+    else:
+        passed(message)
+
+    print(f"info  {len(clusters)} clusters of {len(MIX)} cells, {spare_area:.1f} um2, "
+          f"{100 * spare_area / cell_area:.2f}% of {cell_area:.0f} um2 of standard cells")
+    return finish()
+
+
+def finish():
+    if failures:
+        print(f"spare_coverage: FAIL, {len(failures)} failures")
+        sys.exit(1)
+    print("spare_coverage: PASS")
+    sys.exit(0)
+
+
+if __name__ == "__main__":
+    main()
