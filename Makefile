@@ -327,10 +327,20 @@ SPARE_CHECK = $(OPENROAD) -python -no_splash -exit scripts/spare_coverage.py
 
 .PHONY: spare_coverage top-spare-coverage test_spare_coverage
 spare_coverage: finish
-	$(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb
+	$(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb --trunk-layer M5 --sites $(PORT_BUILD)/spares.csv
 
 top-spare-coverage: top-eco-slew
-	$(SPARE_CHECK) --odb $(TOP_FINAL)/6_final.odb
+	$(SPARE_CHECK) --odb $(TOP_FINAL)/6_final.odb --trunk-layer M6 --sites $(TOP_BUILD)/spares.csv
+
+# On the routed partition, with M2 given as the trunk's layer, which every
+# spare net reaches
+.PHONY: test_spare_coverage_routed
+test_spare_coverage_routed: finish
+	@if $(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb --trunk-layer M2 > $(PORT_BUILD)/spares_m2.log 2>&1; then \
+	  cat $(PORT_BUILD)/spares_m2.log; echo "test_spare_coverage_routed: spare wires on M2 passed"; exit 1; \
+	fi
+	@grep "spare nets reach M2" $(PORT_BUILD)/spares_m2.log \
+	  || { cat $(PORT_BUILD)/spares_m2.log; echo "test_spare_coverage_routed: failed for another reason"; exit 1; }
 
 # The check must pass the placed partition and reject it with two clusters
 # left, one of them a cell short and the other with an input on the logic

@@ -40,6 +40,23 @@ def centre(inst, dbu):
     return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
 
+def clock_root(net):
+    """The clock port behind a net, through the tree's buffers and gates."""
+    for _ in range(64):
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return "-"
+        inst = drivers[0].getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        if source is None or source.getNet() is None:
+            return "-"
+        net = source.getNet()
+    return "-"
+
+
 def area(inst, dbu):
     master = inst.getMaster()
     return master.getWidth() / dbu * master.getHeight() / dbu
@@ -49,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--distance", type=float, default=DISTANCE)
+    parser.add_argument("--sites", help="CSV of the clusters, for the run records")
+    parser.add_argument("--trunk-layer", help="lowest layer of the clock trunk, which no spare wire may reach")
     parser.add_argument("--placed", action="store_true",
                         help="a database from before the clock tree, whose spare flops are not yet dont_touch")
     args = parser.parse_args()
@@ -124,6 +143,60 @@ def main():
                 elif net is None or net.getName() not in tie_names:
                     fail(f"{pin} is on {net.getName() if net else 'no net'}, not a tie of its cluster")
 
+    # Keep-out, channels and trunk layers
+    # The channels lie between side-by-side partitions, up to their north edge
+    keep_clear = [(f"blockage {index}", blockage.getBBox()) for index, blockage in enumerate(block.getBlockages())
+                  if not blockage.isSoft()]
+    parts = sorted((inst.getBBox() for inst in block.getInsts()
+                    if inst.getMaster().isBlock() and inst.getBBox().getDX() >= 50 * dbu),
+                   key=lambda box: box.xMin())
+    for west, east in zip(parts, parts[1:]):
+        if east.xMin() - west.xMax() <= 20 * dbu and west.yMin() == east.yMin():
+            keep_clear.append((f"channel at x = {west.xMax() / dbu:.1f} um",
+                               odb.Rect(west.xMax(), west.yMin(), east.xMin(), max(west.yMax(), east.yMax()))))
+    inside = [f"{cell.getName()} in the {name}" for cells in clusters.values() for cell in cells.values()
+              for name, box in keep_clear
+              if cell.getBBox().xMin() < box.xMax() and cell.getBBox().xMax() > box.xMin()
+              and cell.getBBox().yMin() < box.yMax() and cell.getBBox().yMax() > box.yMin()]
+    if inside:
+        fail(f"{len(inside)} spare cells stand in the keep-out or a channel, such as {inside[0]}")
+    else:
+        passed(f"no spare cell in the keep-out or in a channel ({len(keep_clear)} areas)")
+
+    if args.trunk_layer:
+        tech = db.getTech()
+        limit = tech.findLayer(args.trunk_layer)
+        if limit is None:
+            fail(f"no layer {args.trunk_layer}")
+        else:
+            high = []
+            routed = 0
+            for net in block.getNets():
+                if not net.getName().startswith(PREFIX):
+                    continue
+                wire = net.getWire()
+                if wire is None:
+                    continue
+                routed += 1
+                layers = set()
+                decoder = odb.dbWireDecoder()
+                decoder.begin(wire)
+                opcode = decoder.next()
+                while opcode != odb.dbWireDecoder.END_DECODE:
+                    layer = decoder.getLayer()
+                    if layer is not None:
+                        layers.add(layer)
+                    opcode = decoder.next()
+                top = max((layer.getRoutingLevel() for layer in layers), default=0)
+                if top >= limit.getRoutingLevel():
+                    high.append(net.getName())
+            if not args.placed and routed == 0:
+                fail("no spare net has a wire")
+            elif high:
+                fail(f"{len(high)} spare nets reach {args.trunk_layer}, the trunk's layer, such as {high[0]}")
+            else:
+                passed(f"{routed} routed spare nets stay below {args.trunk_layer}, the trunk's layer")
+
     # Coverage
     # The distance is Manhattan, from a register's centre to the centre of
     # the nearest cluster's cells.
@@ -147,6 +220,21 @@ def main():
              f"from every cluster, such as {far[0]}; farthest {worst[0]:.1f} um")
     else:
         passed(message)
+
+    if args.sites:
+        served = defaultdict(int)
+        for inst in registers:
+            x, y = centre(inst, dbu)
+            served[min((abs(x - sx) + abs(y - sy), tag) for tag, (sx, sy) in sites.items())[1]] += 1
+        with open(args.sites, "w") as writer:
+            writer.write(f"# Written by scripts/spare_coverage.py from {args.odb.split('/')[-1]} of "
+                         f"{block.getName()}\n")
+            writer.write("cluster,x_um,y_um,flop_clock,nearest_registers\n")
+            for tag, (x, y) in sorted(sites.items()):
+                clock = clusters[tag].get("flop_0")
+                net = clock.findITerm("CLK").getNet() if clock is not None else None
+                root = clock_root(net) if net is not None else "-"
+                writer.write(f"{PREFIX}{tag},{x:.2f},{y:.2f},{root},{served[tag]}\n")
 
     print(f"info  {len(clusters)} clusters of {len(MIX)} cells, {spare_area:.1f} um2, "
           f"{100 * spare_area / cell_area:.2f}% of {cell_area:.0f} um2 of standard cells")

@@ -213,7 +213,13 @@ def main():
             sys.exit(f"trunk_route: {net.getName()} is routed already")
 
     # The trunk is routed alone in this copy of the database, with the
-    # closed layers open only around its own pins
+    # closed layers open only around its own pins. The spares' dont_touch
+    # flags, which forbid removing their nets, are cleared in this copy only,
+    # which is never written.
+    for inst in block.getInsts():
+        inst.setDoNotTouch(False)
+    for net in block.getNets():
+        net.setDoNotTouch(False)
     for net in list(block.getNets()):
         if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND") and net.getName() not in names:
             odb.dbNet.destroy(net)

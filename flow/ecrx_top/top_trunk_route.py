@@ -94,7 +94,13 @@ def main():
         if net.getWire() is not None:
             sys.exit(f"trunk_route: {net.getName()} is routed already")
 
-    # The trunk alone, routed globally on its own layers
+    # The trunk alone, routed globally on its own layers. The spares'
+    # dont_touch flags, which forbid removing their nets, are cleared in this
+    # copy only, which is never written.
+    for inst in block.getInsts():
+        inst.setDoNotTouch(False)
+    for net in block.getNets():
+        net.setDoNotTouch(False)
     for net in list(block.getNets()):
         if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND") and net.getName() not in names:
             odb.dbNet.destroy(net)
