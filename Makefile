@@ -409,6 +409,7 @@ test_slvt:
 
 include flow/ecrx_top/ecrx_top.mk
 include flow/ecrx_top/check.mk
+include flow/keepout.mk
 include flow/reset_sim.mk
 include flow/scan_flush.mk
 include flow/flat_timing.mk
@@ -433,12 +434,14 @@ ci-model:
 
 # Unit tests of the partition, the decoder, the top's control and its
 # integration, the four-state reset simulation, and the failing cases of the
-# scan flush, the reset simulation, the directed tests and the wire comparison
+# scan flush, the reset simulation, the directed tests, the wire comparison
+# and the abstract's keep-out check
 ci-units:
 	bash tests/unit/port/run.sh
 	$(MAKE) --no-print-directory -C tests/unit/decoder all
 	$(MAKE) --no-print-directory -C tests/unit/top all integ
-	$(MAKE) --no-print-directory reset_sim test_reset_sim test_scan_flush test_directed test_wire_digest
+	$(MAKE) --no-print-directory reset_sim test_reset_sim test_scan_flush test_directed test_wire_digest \
+	  test_check_abstract_keepout
 
 # Specification lock, design description, testbench, mutants and coverage
 ci-bench:

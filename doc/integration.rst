@@ -142,24 +142,40 @@ Instance       x (um)       y (um)
 The northeast corner of the top is kept free for the thermal sensor and the
 process monitor. The blockages of both levels are given in the table below.
 
-==================  ==========================  =========  ================================
-Level               Region (um)                 Layers     Purpose
-==================  ==========================  =========  ================================
-``ecrx_top``        x 542.160 - 650.592,        M1 - M9,   keep-out, no cell, wire or via
-                    y 130.118 - 216.864         V1 - V8    of the block
-``ecrx_top``        whole outline, in the LEF   M1 - M9    abstract, so the chip routes
-                                                           nothing over the block
-``ecrx_port``       whole outline, in the LEF   M1 - M6    abstract, so the top routes over
-                                                           the partitions on M7 to M9 only
-==================  ==========================  =========  ================================
+=============  ==============================  ====================  ===============================
+Level          Region (um)                     Layers                Purpose
+=============  ==============================  ====================  ===============================
+``ecrx_top``   keep-out, x 542.160 - 650.592,  M1 - M9, V1 - V8,     no cell, wire or via of the
+               y 130.118 - 216.864             placement             block, and no obstruction or
+                                                                     pin of its LEF on any layer
+``ecrx_top``   LEF obstructions, the outline   M1 - M9, V0 - V8,     abstract, so the chip routes
+               less the keep-out: x 0 -        LVTN, LVTP, RVTN,     nothing over the block outside
+               650.592, y 0 - 130.118 and      RVTP, SLVTN, SLVTP    the keep-out
+               x 0 - 542.160, y 130.118 -
+               216.864
+``ecrx_top``   LEF footprint, the same L       OVERLAP               footprint that a chip placer
+               shape as one polygon of six                           reads, since SIZE stays
+               vertices                                              650.592 x 216.864
+``ecrx_port``  whole outline, in the LEF       M1 - M6               abstract, so the top routes
+                                                                     over the partitions on M7 to
+                                                                     M9 only
+=============  ==============================  ====================  ===============================
 
-A search of the handed-over GDS found no cell and no metal or via shape in
-the keep-out. It holds the placement blockage, which the GDS carries on the
-unmapped layer 31/0, and the text labels of the cells along its west edge.
-``u_port5`` ends 20.23 um below it. The top's abstract blocks every layer
-over the whole outline, the keep-out included, so a chip floorplan that
-places the sensor and monitor there needs an abstract with the keep-out cut
-out (section 13).
+A LEF macro is a rectangle of its SIZE, so the top's abstract gives its
+L-shaped footprint on the layer OVERLAP, which the kit's technology LEF does
+not declare. The chip must read ``ecrx_top_tech.lef``, the kit's technology
+LEF with that one layer added, in place of the kit's. Release 1.1 handed
+over an abstract that blocked the whole outline. In run ``keepout1`` (run
+record *ecrx_top: keep-out cut out of the abstract*),
+``check_abstract_keepout`` found no metal or via shape of the GDS in the
+keep-out or outside the obstructions and pins of its layer. It reads V0 to
+V8 and M1 to M9, flattened with the partitions' layout, and leaves text out.
+In the same run ``keepout_placement`` placed a stand-in of the keep-out's
+size in the corner with no overlap of the footprint. OpenROAD's
+``check_placement`` never compares two blocks, so it cannot judge a sensor
+of class BLOCK placed there. The GDS also carries the placement blockage on
+the unmapped layer 31/0 over the keep-out, and ``u_port5`` ends 20.23 um
+below it.
 
 5. Clocks
 =========

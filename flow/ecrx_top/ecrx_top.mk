@@ -403,7 +403,8 @@ top-handoff: top-eco-slew
 	@$(STAGE) top-handoff --stamp $(TOP_BUILD)/views.stamp \
 	  --inputs $(TOP_BUILD)/eco_slew.stamp flow/stage.py flow/ecrx_port/views.tcl flow/ecrx_port/abstract.tcl \
 	           constraints/ecrx_top_views.sdc constraints/ecrx_top_func.sdc \
-	  --outputs $(TOP_HANDOFF_FILES) --text '$(TOP_TOOLS)' \
+	           flow/ecrx_top/overlap_tech.py flow/ecrx_top/abstract_keepout.py $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  --outputs $(TOP_HANDOFF_FILES) $(TOP_HANDOFF)/ecrx_top_tech.lef $(TOP_HANDOFF)/abstract_full.lef --text '$(TOP_TOOLS)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-handoff-steps
 
 top-handoff-steps:
@@ -415,6 +416,10 @@ top-handoff-steps:
 	CORNER_LIBS="$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" FINAL_ODB=$(TOP_FINAL)/6_final.odb \
 	  FINAL_SPEF=$(TOP_FINAL)/6_final.spef MODE_SDC=constraints/ecrx_top_func.sdc VIEW_CELL=ecrx_top \
 	  VIEW_DIR=$(TOP_HANDOFF) $(OPENROAD) -no_splash -exit flow/ecrx_port/abstract.tcl > $(TOP_HANDOFF)/abstract.log 2>&1
+	mv $(TOP_HANDOFF)/ecrx_top.lef $(TOP_HANDOFF)/abstract_full.lef
+	$(PYTHON) flow/ecrx_top/overlap_tech.py --kit $(KIT)/lef/asap7_tech_1x_201209.lef --out $(TOP_HANDOFF)/ecrx_top_tech.lef
+	$(PYTHON) flow/ecrx_top/abstract_keepout.py --lef $(TOP_HANDOFF)/abstract_full.lef \
+	  --tech $(TOP_HANDOFF)/ecrx_top_tech.lef --out $(TOP_HANDOFF)/ecrx_top.lef
 	cp $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF)/ecrx_top.gds
 	cp $(TOP_FINAL)/6_final.v $(TOP_HANDOFF)/ecrx_top.v
 	cp $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/ecrx_top.spef
