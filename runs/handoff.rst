@@ -270,3 +270,158 @@ Level          Mode   Corner  Setup   Sign-off  Hold    Sign-off
     FAIL  func SS: hold WNS -49.0 ps against sign-off's 18.7 ps, -67.7 ps is outside the tolerance
     FAIL  func SS: the SPEF leaves 53920 drivers unannotated and 5693 partly annotated
     test_handoff_check: wrong corner and other level's SPEF rejected as they must be
+
+11. Wider view check on release 1.1's files (handoff-check1)
+============================================================
+
+The view check now times each level twice for each mode at SS and FF:
+``openroad`` on the final database (``6_final.odb`` with its own
+``6_final.spef``, the mode's constraints as sign-off reads them, and at the
+top the partition's Liberty view of the flow), and ``sta`` on the hand-off
+netlist, SPEF, per-corner constraints and Liberty. It compares WNS, TNS and
+failing endpoints for setup and hold, the worst clock and data transitions,
+and the timed and excepted endpoints, and holds both sessions' WNS and their
+endpoint totals over the modes to the sign-off report. The sign-off report
+gives no TNS, failing count or transition for a mode and corner, so those
+are compared between the two sessions only.
+
+Sign-off's ``timed_endpoints`` is the number of endpoints with a constrained
+path, summed over the modes, and its ``excepted_endpoints`` the number of
+endpoints that each path exception reaches, summed over the exceptions and
+the modes. The check counts both in the same way: it holds the path
+exceptions back while it reads the constraints, counts the endpoints of each
+one's paths, and only then applies them. A first count taken from the pins'
+slack properties gave 23,594 timed endpoints at the top in ``func``
+against sign-off's 16,116, because a pin's slack is that of the worst path
+through it, and so it counted the 7,472 register clock pins and the six
+partitions' ``clk`` pins. Endpoints are now taken from the paths found.
+
+``make handoff_check`` and ``make test_handoff_check`` were run on the files
+of ``release4`` (``/var/cache/ecrx_rel4``: its ``handoff/`` folder, final
+databases and sign-off reports), read through links in a build folder of
+their own, so that no stage target ran and nothing was written into the
+release build. ``make handoff_check`` took about 3 minutes with 4 jobs
+(3 min 21 s measured by ``time`` on the second run, with a flow run sharing
+the machine): 57 s for the partition and 2 min 2 s for the top, whose
+database sessions take about 55 s each and its view sessions about 29 s.
+``make test_handoff_check`` took 4 min 45 s.
+
+The first run failed on the top's database sessions alone, on three kinds of
+log lines:
+
+::
+
+    FAIL  func SS database: [ERROR STA-2204] get_property NULL is not an object.
+    FAIL  func SS database: 1 unexpected warnings ORD-2056, the first: [WARNING ORD-2056] The following 1 liberty cell(s) do not have LEF masters and will be marked as dont-use:
+    FAIL  func SS database: 15 unexpected warnings STA-1010, the first: [WARNING STA-1010] No common period was found between clocks clk and pclk.
+
+The errors came from the 12 dummy clock loads (``clkload0`` to
+``clkload11``), whose outputs have no net: ``openroad`` gives that net as
+NULL and reports the error of a caught ``get_full_name``, which ``sta``
+does not. The count of unloaded drivers now tests for NULL first. The other
+two lines are accepted with their reasons in the script: the kit's SRAM
+model has no master in the top's database, since the SRAMs sit inside the
+partitions, and ``clk`` (964.5 ps) and ``pclk`` (10 ns) have no common
+period, which the path searches meet and which sign-off's own timing logs
+also show. Every figure of the second and third runs agreed, in ps:
+
+===============  =====  ======  =======  ======  ==========  ==========  =======  ========
+Level            Mode   Corner  Setup    Hold    Clock       Data        Timed    Excepted
+                                WNS      WNS     transition  transition
+===============  =====  ======  =======  ======  ==========  ==========  =======  ========
+``ecrx_port``    func   SS      28.8     25.0    68.7        84.6        10,205   0
+``ecrx_port``    func   FF      156.3    6.3     53.1        71.4        10,205   0
+``ecrx_port``    shift  SS      3714.3   25.0    68.7        84.6        10,197   0
+``ecrx_port``    shift  FF      3841.8   6.3     53.1        71.4        10,197   0
+``ecrx_top``     func   SS      28.9     18.7    82.1        93.9        16,116   226
+``ecrx_top``     func   FF      221.5    10.1    64.1        81.1        16,116   226
+``ecrx_top``     shift  SS      2864.8   18.7    82.1        93.9        16,172   4,810
+``ecrx_top``     shift  FF      3381.4   10.1    64.1        81.1        16,172   4,810
+===============  =====  ======  =======  ======  ==========  ==========  =======  ========
+
+The database and the views gave the same figures to 1 fs in every mode and
+corner, TNS was 0.0 and no endpoint failed. Every WNS equals sign-off's, and
+the timed and excepted endpoints over both modes (20,402 and 0 for the
+partition, 32,288 and 5,036 for the top) equal sign-off's at SS and at FF.
+The tool's last lines:
+
+::
+
+    handoff_check: ecrx_port PASS
+    handoff_check: ecrx_top PASS
+
+The tolerances are 0.5 ps for a slack and a transition, 0.5 ps for each
+failing endpoint for TNS, and none for a count. The old check allowed 5 ps
+on WNS, which the top with the partition's FF model at SS would have met
+in setup (4.2 ps off in the case below).
+
+12. Failing cases of the wider check
+====================================
+
+``make test_handoff_check`` runs nine cases, each of which must fail with
+the messages named in ``flow/handoff.mk``. The edit scripts and files are
+in ``tests/cases/handoff_check/``. The partition's cases run both modes at
+SS and edit only what the views session reads. The figure classes that each
+case failed on are listed in the table below.
+
+==============  ==============================================  ============================================
+Case            Input                                           Failed figures
+==============  ==============================================  ============================================
+wrong_corner    top, func SS, the partition's FF model in the   hold WNS -67.7 ps, hold TNS -4225.2 ps, 202
+                views                                           hold failing endpoints, setup WNS +4.2 ps,
+                                                                both against sign-off too
+other_spef      top, the partition's SPEF in the views          53,920 drivers unannotated, slacks and
+                                                                transitions
+clock_period    ``clk`` at 900 ps in func SS                    setup WNS -64.5 ps, setup TNS -489.1 ps, 22
+                                                                setup failing endpoints, against sign-off
+false_path      one D pin false-pathed in func SS               timed endpoints -1 and excepted +1, in the
+                                                                session and against sign-off's totals
+clock_load      64 ``clk_leaf_*_out`` nets at twice their       clock transition +22.7 ps, hold WNS -3.8 ps
+                capacitance
+resized         ``g_lane[2].u_bank/_1559_`` NAND2x1 to          data transition +125.6 ps (210.2 against
+                NAND2xp33                                       84.6)
+signoff_slack   sign-off's func SS setup 10 ps better           both sessions' setup WNS against sign-off
+signoff_figure  sign-off report without ``excepted_endpoints``  the report has no figure
+no_figures      the top's netlist as the partition's views      no figure from the views sessions
+==============  ==============================================  ============================================
+
+Some of the tool's lines:
+
+::
+
+    FAIL  func SS: hold failing endpoints 202 in the views against 0 in the database, +202 is outside the tolerance of 0
+    FAIL  func SS: setup TNS -489.1 in the views against 0.0 in the database, -489.1 is outside the tolerance of 11
+    FAIL  SS: views excepted endpoints 1 over func, shift against sign-off's 0
+    FAIL  func SS: clock transition 91.4 in the views against 68.7 in the database, +22.7 is outside the tolerance of 0.5
+    FAIL  func SS: data transition 210.2 in the views against 84.6 in the database, +125.6 is outside the tolerance of 0.5
+    FAIL  func SS: database setup WNS 28.8 ps against sign-off's 38.8 ps, -10.0 ps is outside the tolerance
+    handoff_check: build/handoff/test/signoff_figure.json has no figure excepted_endpoints
+    FAIL  func SS views: the log gives no setup WNS
+    test_handoff_check: all 9 cases rejected as they must be
+
+The two top cases time ``func`` alone, so they also fail on the endpoint
+totals, which cannot be compared without every mode that sign-off timed.
+
+13. Manifest stamps and what was not run
+========================================
+
+Each manifest now lists the stamp of every stage that the level's views come
+from, in the order of the flow, and stops on a missing one: the partition's
+``synth`` to ``views``, and the top's ``synth`` to ``finish``, ``eco``,
+``eco_slew`` and ``views``, with the partition's ``views`` stamp, since the
+top's views read the partition's, and the ``tech`` stamp. The manifest script
+was run on links to ``release4``'s hand-off files, outside the release
+build: both listed their 16 files as in ``handoff5``, and the top's stamps
+now include ``eco_slew 377cc47a...``, which ``handoff5``'s manifest lacked.
+
+``make handoff`` itself was not run, so the collection with the new manifest
+arguments was read in ``make -n`` only. The check was not run on TT, as
+before. It compares the partition's Liberty view only as the timing of the
+top reads it, and the top's own Liberty views and abstract are still read
+by no check. The clock transitions at SS (68.7 ps at the partition's
+register clock pins, 82.1 ps on the top's branch to ``u_port2``) are above
+60 ps, while sign-off judges clock slew at TT only; ``sta``'s
+``report_check_types -max_slew -violators`` listed no pin on the
+partition's views although the constraints set
+``set_max_transition -clock_path 60``. That was seen here and not
+followed further.

@@ -11,7 +11,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-STAGES  = ["synth", "floorplan", "place", "cts", "grt", "route", "eco", "finish", "views"]
 CORNERS = ["SS", "TT", "FF"]
 MODES   = ["func", "shift"]
 
@@ -39,9 +38,13 @@ def files(level, views, odb, constraints, tech):
     """Each hand-off file with its kind, corner or mode, and the files it comes from."""
     spef = views / f"{level}.spef"
     gds = "layout, GDSII, with the partitions' layout" if level == "ecrx_top" else "layout, GDSII"
+    if level == "ecrx_top":
+        lef = "abstract, used layers blocked outside the keep-out save the pins, footprint on OVERLAP"
+    else:
+        lef = "abstract, used layers blocked save the pins"
     rows = [
         (f"{level}.gds", gds, "-", [views / f"{level}.gds"]),
-        (f"{level}.lef", "abstract, used layers blocked save the pins", "-", [views / f"{level}.lef"]),
+        (f"{level}.lef", lef, "-", [views / f"{level}.lef"]),
         (f"{level}.v", "netlist without fill, tap and decap cells", "-", [odb]),
         (f"{level}_physical.v", "netlist with fill, tap and decap cells and supplies", "-", [odb]),
         (f"{level}.spef", "parasitics, one RC rule set", "SS TT FF", [spef]),
@@ -50,6 +53,9 @@ def files(level, views, odb, constraints, tech):
     rows += [(f"{level}_{mode}_{corner}.sdc", "constraints as timed on the routed tree, port budgets "
               "from the register nearest the mean clock arrival at this corner", f"{mode} {corner}",
               [odb, spef, constraints / f"{level}_{mode}.sdc"]) for mode in MODES for corner in CORNERS]
+    if level == "ecrx_top":
+        rows.append((f"{level}_tech.lef", "kit technology LEF with the OVERLAP layer added", "-",
+                     [views / f"{level}_tech.lef"]))
     rows += [("tech/derate.tcl", "derates and transition limits of make tech", "all", [tech / "derate.tcl"]),
              ("tech/liberty.mk", "Liberty lists of make tech, build paths", "SS TT FF", [tech / "liberty.mk"])]
     return rows
@@ -80,6 +86,10 @@ def main():
     parser.add_argument("--constraints", required=True, type=Path, help="folder of the mode constraints")
     parser.add_argument("--tech", required=True, type=Path, help="folder of make tech")
     parser.add_argument("--stamps", required=True, type=Path, help="build folder of the level")
+    parser.add_argument("--stages", required=True, nargs="+",
+                        help="every stage that the views come from, in the order of the flow")
+    parser.add_argument("--upstream", nargs="*", type=Path, default=[],
+                        help="stamps of other levels' stages that the views read")
     parser.add_argument("--signoff", required=True, type=Path, help="the sign-off report.json of the level")
     parser.add_argument("--kit", required=True, type=Path)
     args = parser.parse_args()
@@ -93,20 +103,21 @@ def main():
         sys.exit(f"handoff_manifest: {args.signoff} lists no inputs")
     judged_hashes = set(inputs.values())
 
-    # Stage stamps
+    # Stage stamps, every one of them needed
+    sources = [(stage, args.stamps / f"{stage}.stamp") for stage in args.stages]
+    sources += [(f"{path.parent.name} {path.stem}", path) for path in args.upstream]
+    sources.append(("tech", args.tech / "tech.stamp"))
+    width = max(len(name) for name, _ in sources)
     stamps = []
-    for stage in STAGES:
-        path = args.stamps / f"{stage}.stamp"
-        if path.is_file():
+    for name, path in sources:
+        if not path.is_file():
+            sys.exit(f"handoff_manifest: missing stamp {path}")
+        try:
             record = json.loads(path.read_text())
-            stamps.append(f"{stage:<10} {record['hash']}  {record['seconds']:>7.1f} s")
-    for stage in ("finish", "views"):
-        if not (args.stamps / f"{stage}.stamp").is_file():
-            sys.exit(f"handoff_manifest: missing stamp {args.stamps / f'{stage}.stamp'}")
-    tech_stamp = args.tech / "tech.stamp"
-    if not tech_stamp.is_file():
-        sys.exit(f"handoff_manifest: missing stamp {tech_stamp}")
-    stamps.append(f"{'tech':<10} {json.loads(tech_stamp.read_text())['hash']}")
+            seconds = f"  {record['seconds']:>7.1f} s" if "seconds" in record else ""
+            stamps.append(f"{name:<{width}}  {record['hash']}{seconds}")
+        except (ValueError, KeyError, TypeError) as error:
+            sys.exit(f"handoff_manifest: unreadable stamp {path} ({error})")
 
     # Hand-off files
     rows = []
@@ -137,7 +148,7 @@ def main():
              f"             sha256 {sha256(args.signoff)}",
              "Parasitics   One SPEF serves SS, TT and FF, since the kit has one RC rule set",
              "             (rcx_patterns.rules). Sign-off extracted its own with the same values.",
-             "", "Stage stamps (content hash of each stage's inputs, build time)", ""]
+             "", "Stage stamps in the order of the flow (content hash of each stage's inputs, build time)", ""]
     lines += [f"  {line}" for line in stamps]
 
     widths = [max(len(str(row[column])) for row in rows) for column in range(4)]
