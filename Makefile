@@ -318,6 +318,31 @@ PORT_CHECK = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
              --placed $(PORT_RESULTS)/3_place.odb --synth $(PORT_RESULTS)/1_synth.odb
 
 # ==============================================================================
+# Clock transition at SS
+# ==============================================================================
+
+# The specification's 60 ps on clock nets at SS, which the sign-off command
+# judges at typical only, on every clock pin of the routed level
+CLOCK_SLEW = LIMIT_PS=60 MODE_SDC=constraints/$(1)_func.sdc FINAL_ODB=$(2)/6_final.odb FINAL_SPEF=$(2)/6_final.spef \
+             CORNER_LIBS="$(TECH_LIB_SS) $(3)" $(OPENROAD) -threads 4 -no_splash -exit scripts/clock_slew.tcl
+
+.PHONY: clock_slew top-clock-slew
+clock_slew: finish
+	$(call CLOCK_SLEW,ecrx_port,$(PORT_RESULTS))
+
+top-clock-slew: top-eco-slew
+	$(call CLOCK_SLEW,ecrx_top,$(TOP_FINAL),$(TOP_VIEWS)/ecrx_port_SS.lib)
+
+# The routed partition against a limit of 30 ps, which its leaves exceed
+.PHONY: test_clock_slew
+test_clock_slew: finish
+	@if $(subst LIMIT_PS=60,LIMIT_PS=30,$(call CLOCK_SLEW,ecrx_port,$(PORT_RESULTS))) > $(PORT_BUILD)/clock_slew_30.log 2>&1; then \
+	  tail -3 $(PORT_BUILD)/clock_slew_30.log; echo "test_clock_slew: a 30 ps limit passed"; exit 1; \
+	fi
+	@grep "^clock_slew: FAIL, [0-9]* of [0-9]* clock pins over 30 ps" $(PORT_BUILD)/clock_slew_30.log \
+	  || { tail -3 $(PORT_BUILD)/clock_slew_30.log; echo "test_clock_slew: failed for another reason"; exit 1; }
+
+# ==============================================================================
 # Spare cells
 # ==============================================================================
 
@@ -327,20 +352,20 @@ SPARE_CHECK = $(OPENROAD) -python -no_splash -exit scripts/spare_coverage.py
 
 .PHONY: spare_coverage top-spare-coverage test_spare_coverage
 spare_coverage: finish
-	$(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb --trunk-layer M5 --sites $(PORT_BUILD)/spares.csv
+	$(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb --trunk-clock clk --sites $(PORT_BUILD)/spares.csv
 
 top-spare-coverage: top-eco-slew
-	$(SPARE_CHECK) --odb $(TOP_FINAL)/6_final.odb --trunk-layer M6 --sites $(TOP_BUILD)/spares.csv
+	$(SPARE_CHECK) --odb $(TOP_FINAL)/6_final.odb --trunk-clock clk --sites $(TOP_BUILD)/spares.csv
 
-# On the routed partition, with M2 given as the trunk's layer, which every
-# spare net reaches
+# On the routed partition, with a spare tie net taken as trunk, which its own
+# wire touches
 .PHONY: test_spare_coverage_routed
 test_spare_coverage_routed: finish
-	@if $(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb --trunk-layer M2 > $(PORT_BUILD)/spares_m2.log 2>&1; then \
-	  cat $(PORT_BUILD)/spares_m2.log; echo "test_spare_coverage_routed: spare wires on M2 passed"; exit 1; \
+	@if $(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb --trunk-net spare_00_low > $(PORT_BUILD)/spares_trunk.log 2>&1; then \
+	  cat $(PORT_BUILD)/spares_trunk.log; echo "test_spare_coverage_routed: a spare wire on the trunk passed"; exit 1; \
 	fi
-	@grep "spare nets reach M2" $(PORT_BUILD)/spares_m2.log \
-	  || { cat $(PORT_BUILD)/spares_m2.log; echo "test_spare_coverage_routed: failed for another reason"; exit 1; }
+	@grep "spare nets touch the clock trunk" $(PORT_BUILD)/spares_trunk.log \
+	  || { cat $(PORT_BUILD)/spares_trunk.log; echo "test_spare_coverage_routed: failed for another reason"; exit 1; }
 
 # The check must pass the placed partition and reject it with two clusters
 # left, one of them a cell short and the other with an input on the logic

@@ -8,8 +8,12 @@ import argparse
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "ecrx_port"))
+from trunk_route import path_shapes, trunk_nets  # noqa: E402
 
 PREFIX   = "spare_"
 DISTANCE = 30.0
@@ -67,7 +71,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--distance", type=float, default=DISTANCE)
     parser.add_argument("--sites", help="CSV of the clusters, for the run records")
-    parser.add_argument("--trunk-layer", help="lowest layer of the clock trunk, which no spare wire may reach")
+    parser.add_argument("--trunk-clock", help="clock port whose trunk no spare wire may touch")
+    parser.add_argument("--trunk-net", action="append", default=[], help="a further net taken as trunk")
     parser.add_argument("--placed", action="store_true",
                         help="a database from before the clock tree, whose spare flops are not yet dont_touch")
     args = parser.parse_args()
@@ -163,39 +168,40 @@ def main():
     else:
         passed(f"no spare cell in the keep-out or in a channel ({len(keep_clear)} areas)")
 
-    if args.trunk_layer:
-        tech = db.getTech()
-        limit = tech.findLayer(args.trunk_layer)
-        if limit is None:
-            fail(f"no layer {args.trunk_layer}")
+    if args.trunk_clock or args.trunk_net:
+        # A spare wire touches the trunk where one of its shapes comes within
+        # the layer's minimum spacing of a trunk shape on the same layer
+        trunk = trunk_nets(block, args.trunk_clock) if args.trunk_clock else []
+        trunk += [block.findNet(name) for name in args.trunk_net]
+        if not trunk or any(net is None for net in trunk):
+            fail("the clock trunk has no nets, or a named trunk net is missing")
         else:
-            high = []
+            spacing = {layer.getName(): layer.getSpacing() for layer in db.getTech().getLayers()}
+            trunk_shapes = defaultdict(list)
+            for net in trunk:
+                if net.getWire() is not None:
+                    for kind, *box in path_shapes(net.getWire()):
+                        if kind != "via":
+                            trunk_shapes[kind].append(box)
+            touching = []
             routed = 0
             for net in block.getNets():
-                if not net.getName().startswith(PREFIX):
-                    continue
-                wire = net.getWire()
-                if wire is None:
+                if not net.getName().startswith(PREFIX) or net.getWire() is None:
                     continue
                 routed += 1
-                layers = set()
-                decoder = odb.dbWireDecoder()
-                decoder.begin(wire)
-                opcode = decoder.next()
-                while opcode != odb.dbWireDecoder.END_DECODE:
-                    layer = decoder.getLayer()
-                    if layer is not None:
-                        layers.add(layer)
-                    opcode = decoder.next()
-                top = max((layer.getRoutingLevel() for layer in layers), default=0)
-                if top >= limit.getRoutingLevel():
-                    high.append(net.getName())
+                for kind, x0, y0, x1, y1 in path_shapes(net.getWire()):
+                    gap = spacing.get(kind, 0)
+                    if kind != "via" and any(x0 - gap < tx1 and tx0 < x1 + gap and y0 - gap < ty1 and ty0 < y1 + gap
+                                             for tx0, ty0, tx1, ty1 in trunk_shapes.get(kind, ())):
+                        touching.append(f"{net.getName()} on {kind}")
+                        break
             if not args.placed and routed == 0:
                 fail("no spare net has a wire")
-            elif high:
-                fail(f"{len(high)} spare nets reach {args.trunk_layer}, the trunk's layer, such as {high[0]}")
+            elif touching:
+                fail(f"{len(touching)} spare nets touch the clock trunk, such as {touching[0]}")
             else:
-                passed(f"{routed} routed spare nets stay below {args.trunk_layer}, the trunk's layer")
+                passed(f"{routed} routed spare nets keep clear of {len(trunk)} trunk nets "
+                       f"({sum(len(shapes) for shapes in trunk_shapes.values())} shapes)")
 
     # Coverage
     # The distance is Manhattan, from a register's centre to the centre of

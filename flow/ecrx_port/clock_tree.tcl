@@ -80,9 +80,11 @@ proc clock_banks {block master_name} {
 # buffer from the lowest level up. Free leaf buffers and clock gates hang on
 # the lowest trunk level side by side. A gate drives its flops directly, and
 # its intrinsic delay stands in for the leaf buffer's. With 32 flops on a
-# leaf, the free flops' mean latency lies within 3 ps of the gated flops' at
-# SS and FF, where taps above 16-flop leaves left them about 30 ps late.
-set leaf_size   32
+# leaf, the free flops' mean latency lay within 3 ps of the gated flops' at
+# SS and FF, where taps above 16-flop leaves left them about 30 ps late. But
+# 32-flop leaves reached 68.7 ps at SS against the specification's 60 ps, and
+# with the spare flops among them 61.8 ps at TT, so a leaf takes 24.
+set leaf_size   24
 set gate_size   16
 set upper_size  {12 4 4}
 
@@ -91,8 +93,9 @@ set upper_size  {12 4 4}
 set leaf_cell   BUFx6f_ASAP7_75t_L
 set trunk_cell  BUFx12_ASAP7_75t_L
 
-# Gate drive by the flops on it, up to each count
-set gate_drive  {12 ICGx3_ 16 ICGx5_}
+# Gate drive by the flops on it, up to each count. ICGx3 on 9 to 12 flops
+# reached 61.9 ps at SS.
+set gate_drive  {8 ICGx3_ 16 ICGx5_}
 
 # Clock wires are estimated on M5, where the router keeps the trunk. The
 # platform's default is 51 ohm/um against M5's 19.

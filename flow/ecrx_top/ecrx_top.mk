@@ -450,10 +450,10 @@ top-signoff: top-handoff
 
 # Every check of both levels runs, and any failing one fails the target
 signoff:
-	$(MAKE) --no-print-directory -k signoff_port clock_trunk check_floorplan scan_flush spare_coverage; \
+	$(MAKE) --no-print-directory -k signoff_port clock_trunk check_floorplan scan_flush spare_coverage clock_slew; \
 	port=$$?; \
 	$(MAKE) --no-print-directory -k top-signoff top-eco-wires top-clock-trunk check_top_floorplan slvt \
-	  reset_sim scan_flush_top flat_timing top-spare-coverage && exit $$port
+	  reset_sim scan_flush_top flat_timing top-spare-coverage top-clock-slew && exit $$port
 
 # The figures that the record check compares against, from a sign-off run of
 # each level on the closing databases. This rewrites runs/signoff.csv, which
