@@ -11,7 +11,9 @@ review worked concrete cases through the plan step by step and reported the
 faults that it could show with a failing case. Findings R1 to R11 come from
 the first review and C1 to C6 from a second review of the plan. Findings
 marked M come from the Murphi models of the slot protocol and the bank
-arbiter, and findings marked D from the design work itself.
+arbiter, and findings marked D from the design work itself. Findings S1 to
+S5 come from a review of the release 1.2 plan for spare cells and the
+hand-off corrections.
 
 1. Findings
 ===========
@@ -211,3 +213,61 @@ severity, the fix now in the design and the test or run that covers it.
      - The marks are reset with the stream's state.
      - four-state reset simulation (``make reset_sim``), whose failing case
        leaves the ISP valid flops unreset
+   * - S1
+     - The floorplan checks of both levels fail any flop that is not a scan
+       flop on a chain with its enable on ``scan_en``, and the scan flush
+       counts scan flops on no chain. Spare flops kept out of the chains
+       would fail all three.
+     - high
+     - Spares carry the prefix ``spare_``, and the three checks exempt it,
+       each with its reason written in it. A plain flop without the prefix
+       still fails.
+     - failing cases ``make test_check_floorplan``,
+       ``make test_check_top_floorplan`` and ``make test_scan_flush``, each
+       with a plain flop that is no spare
+   * - S2
+     - Spares present at synthesis would grow the partition's core past its
+       9,900 um2 goal and the top's width past its next grid step, and the
+       floorplan's dead-logic and tie steps would remove or rewire them.
+     - high
+     - Spares are inserted after global placement, dont_touch on their
+       gates and tie nets (on their flops once the tree is built), and both
+       outlines stay as in release 1.1. The partition's utilization figure
+       counts their area.
+     - ``die_area_um2`` of both levels in the sign-off reports, and the
+       starting utilization in ``make check_floorplan``
+   * - S3
+     - Sharing the spares by region alone leaves the top's boundary flops,
+       along the partitions' north edges and outside every region, with no
+       cluster near them.
+     - medium
+     - Clusters are first placed so that every register of the level has
+       one within 24 um at global placement, and only the rest are shared by
+       region.
+     - ``make spare_coverage top-spare-coverage`` on both routed databases,
+       failing cases ``make test_spare_coverage`` and
+       ``make test_spare_coverage_routed``
+   * - S4
+     - A LEF macro keeps its rectangular SIZE, so opening the keep-out in the
+       top's abstract alone leaves the corner unplaceable at chip level, and
+       a check of every drawn shape would fail on the marker and base layers
+       of a correct GDS.
+     - high
+     - The abstract gives the L-shaped footprint on an OVERLAP layer that a
+       derived technology LEF declares, and the keep-out check reads only
+       the metal and via layers, with pins counted as covered.
+     - ``make keepout_placement`` (a stand-in of the keep-out's size in the
+       corner beside the block), the keep-out check of ``make handoff`` and
+       its failing cases ``make test_check_abstract_keepout``
+   * - S5
+     - The sign-off report gives no total negative slack, failing endpoint
+       count or data transition per mode and corner, so a view check that
+       compares those with sign-off cannot run.
+     - medium
+     - The final database with its extracted parasitics is timed in one
+       session and the handed-over views in another, and the two are
+       compared. Slacks and endpoint counts are also compared with
+       sign-off's figures.
+     - the view check of ``make handoff`` and the failing cases of
+       ``make test_handoff_check``, one or more for each compared figure
+       class
