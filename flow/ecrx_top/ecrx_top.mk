@@ -456,15 +456,16 @@ signoff:
 	  reset_sim scan_flush_top flat_timing top-spare-coverage top-clock-slew && exit $$port
 
 # The figures that the record check compares against, from a sign-off run of
-# each level on the closing databases. This rewrites runs/signoff.csv, which
-# is committed ahead of the release commit, so that the release run's make
-# signoff judges the record and leaves the checkout clean.
+# each level on the closing databases, into the folders of make signoff. This
+# rewrites runs/signoff.csv, which is committed ahead of the release commit,
+# so that the release run's make signoff judges the record and leaves the
+# checkout clean.
 .PHONY: signoff-record
 signoff-record:
 	$(MAKE) --no-print-directory views
-	signoff run signoff/ecrx_port.toml --record --out $(BUILD)/signoff/ecrx_port_record
+	signoff run signoff/ecrx_port.toml --record --out $(BUILD)/signoff/ecrx_port_full
 	$(MAKE) --no-print-directory top-handoff
-	signoff run signoff/ecrx_top.toml -j 12 --record --out $(BUILD)/signoff/ecrx_top_record
+	signoff run signoff/ecrx_top.toml -j 12 --record --out $(BUILD)/signoff/ecrx_top_full
 
 # Routed layout picture for the run records
 .PHONY: top-route-picture
