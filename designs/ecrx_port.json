@@ -63,7 +63,9 @@
       "+test=errors +case=1",
       "+test=overflow",
       "+test=apb",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=losses",
+      "+test=partition"
     ]
   },
   "spec": "doc/interface.rst",

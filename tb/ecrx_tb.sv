@@ -182,6 +182,118 @@ module ecrx_tb;
     .scan_out   (scan_out)
   );
 
+  // ===========================================================================
+  // Partition alone
+  // ===========================================================================
+
+  // A second ecrx_port outside dut takes port 0's PHY lanes, and the bench
+  // grants its codewords and sends its corrections itself. Its clock runs
+  // only in the run that uses it, and its reset follows rst_n otherwise, so
+  // that it stands still like a port of dut that is never enabled.
+  logic        partition_clk     = 1'b0;
+  logic        partition_on      = 1'b0;
+  logic        partition_live    = 1'b0;
+  logic        partition_rst_n   = 1'b1;
+  logic        partition_rd_start = 1'b0;
+  logic [1:0]  partition_rd_lane  = 2'd0;
+  logic [1:0]  partition_rd_slot  = 2'd0;
+  logic        partition_fix_valid = 1'b0;
+  logic        partition_fix_last  = 1'b0;
+  logic [1:0]  partition_fix_lane  = 2'd0;
+  logic [1:0]  partition_fix_slot  = 2'd0;
+  logic [5:0]  partition_fix_word  = 6'd0;
+  logic [31:0] partition_fix_mask  = 32'd0;
+  logic [31:0] partition_isp_data;
+  logic        partition_isp_valid;
+  logic        partition_isp_sol;
+  logic        partition_isp_eol;
+  logic        partition_isp_err;
+  logic        partition_isp_drop;
+  logic [3:0]  partition_cw_ready;
+  logic [7:0]  partition_cw_slot;
+  logic        partition_rd_valid;
+  logic [31:0] partition_rd_data;
+  logic [3:0]  partition_code_err;
+  logic [3:0]  partition_disp_err;
+  logic [3:0]  partition_lock_loss;
+  logic        partition_hdr_err;
+  logic        partition_skew_err;
+  logic        partition_drop;
+  logic [3:0]  partition_scan_out;
+
+  ecrx_port u_partition (
+    .clk               (partition_clk),
+    .rst_n             (rst_n & partition_rst_n),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (4'd0),
+    .scan_out          (partition_scan_out),
+    .phy_data          (phy_data[0]),
+    .phy_valid         (phy_valid[0]),
+    .isp_data          (partition_isp_data),
+    .isp_valid         (partition_isp_valid),
+    .isp_sol           (partition_isp_sol),
+    .isp_eol           (partition_isp_eol),
+    .isp_err           (partition_isp_err),
+    .isp_drop          (partition_isp_drop),
+    .isp_ready         (isp_ready[0]),
+    .cw_ready          (partition_cw_ready),
+    .cw_slot           (partition_cw_slot),
+    .rd_start          (partition_rd_start),
+    .rd_lane           (partition_rd_lane),
+    .rd_slot           (partition_rd_slot),
+    .rd_valid          (partition_rd_valid),
+    .rd_data           (partition_rd_data),
+    .fix_valid         (partition_fix_valid),
+    .fix_last          (partition_fix_last),
+    .fix_uncorrectable (1'b0),
+    .fix_lane          (partition_fix_lane),
+    .fix_slot          (partition_fix_slot),
+    .fix_word          (partition_fix_word),
+    .fix_mask          (partition_fix_mask),
+    .evt_code_err      (partition_code_err),
+    .evt_disp_err      (partition_disp_err),
+    .evt_lock_loss     (partition_lock_loss),
+    .evt_hdr_err       (partition_hdr_err),
+    .evt_skew_err      (partition_skew_err),
+    .evt_drop          (partition_drop),
+    .cfg_enable        (1'b1),
+    .cfg_err_limit     (3'd4)
+  );
+
+  // Its assertions start with its own run, once its reset has acted
+  initial begin
+    $assertoff(0, u_partition);
+  end
+
+  // The ISP checker sees the partition in place of port 0 once it is out of
+  // reset
+  logic [31:0] view_data  [NP];
+  logic        view_valid [NP];
+  logic        view_sol   [NP];
+  logic        view_eol   [NP];
+  logic        view_err   [NP];
+  logic        view_drop  [NP];
+
+  always_comb begin
+    for (int p = 0; p < NP; p++) begin
+      view_data[p]  = isp_data[p];
+      view_valid[p] = isp_valid[p];
+      view_sol[p]   = isp_sol[p];
+      view_eol[p]   = isp_eol[p];
+      view_err[p]   = isp_err[p];
+      view_drop[p]  = isp_drop[p];
+    end
+    if (partition_live) begin
+      view_data[0]  = partition_isp_data;
+      view_valid[0] = partition_isp_valid;
+      view_sol[0]   = partition_isp_sol;
+      view_eol[0]   = partition_isp_eol;
+      view_err[0]   = partition_isp_err;
+      view_drop[0]  = partition_isp_drop;
+    end
+  end
+
   // The design's own assertions start once the first reset has been
   // released. The gate-level runs start every flop at random, and the
   // partitions' assertions, guarded only by their registered reset, would
@@ -242,15 +354,19 @@ module ecrx_tb;
       forever begin
         #0.482;
         clk = 1'b1;
+        partition_clk = partition_on;
         #0.483;
         clk = 1'b0;
+        partition_clk = 1'b0;
       end
     end
     forever begin
       delay_ps(clk_lo_ps);
       clk = 1'b1;
+      partition_clk = partition_on;
       delay_ps(clk_hi_ps);
       clk = 1'b0;
+      partition_clk = 1'b0;
     end
   end
 
@@ -963,36 +1079,36 @@ module ecrx_tb;
   always @(posedge clk) begin
     logic [35:0] now;
     for (int p = 0; p < NP; p++) begin
-      now = {isp_data[p], isp_sol[p], isp_eol[p], isp_err[p], isp_drop[p]};
+      now = {view_data[p], view_sol[p], view_eol[p], view_err[p], view_drop[p]};
       if (chk_on) begin
-        if (quiet[p] && isp_valid[p]) begin
+        if (quiet[p] && view_valid[p]) begin
           port_fail(p, "isp_valid is high while the port is in reset");
         end
 
         // valid/ready: once offered, the word stays until taken
         if (hold_v[p] && !chk_ignore[p] && rs_mode[p] == 0) begin
-          if (!isp_valid[p]) begin
+          if (!view_valid[p]) begin
             port_fail(p, "isp_valid fell before the word was taken");
           end else if (now != hold_w[p]) begin
             port_fail(p, $sformatf("word changed while waiting for isp_ready: %09h to %09h", hold_w[p], now));
           end
         end
-        hold_v[p] = isp_valid[p] && !isp_ready[p];
+        hold_v[p] = view_valid[p] && !isp_ready[p];
         hold_w[p] = now;
 
-        if (isp_valid[p] && isp_ready[p] && !chk_ignore[p]) begin
+        if (view_valid[p] && isp_ready[p] && !chk_ignore[p]) begin
           words_seen[p]++;
           last_xfer[p] = cyc;
           if (rs_mode[p] == 2 || (rs_mode[p] == 1 &&
-              !head_continues(p, isp_data[p], isp_sol[p], isp_eol[p], isp_err[p], isp_drop[p]))) begin
-            if (!resync(p, isp_data[p], isp_sol[p], isp_eol[p], isp_err[p], isp_drop[p])) begin
+              !head_continues(p, view_data[p], view_sol[p], view_eol[p], view_err[p], view_drop[p]))) begin
+            if (!resync(p, view_data[p], view_sol[p], view_eol[p], view_err[p], view_drop[p])) begin
               continue;
             end
           end
-          if (isp_drop[p]) begin
-            take_drop(p, isp_data[p], isp_sol[p], isp_eol[p], isp_err[p]);
+          if (view_drop[p]) begin
+            take_drop(p, view_data[p], view_sol[p], view_eol[p], view_err[p]);
           end else begin
-            take_word(p, isp_data[p], isp_sol[p], isp_eol[p], isp_err[p]);
+            take_word(p, view_data[p], view_sol[p], view_eol[p], view_err[p]);
           end
         end
       end else begin
@@ -3630,6 +3746,269 @@ module ecrx_tb;
   endtask
 
   // ===========================================================================
+  // Run 10: the partition alone, granted out of lane order
+  // ===========================================================================
+
+  // The top grants the four codewords of a group back to back in lane order,
+  // so through dut a group is always finished by its lane 3, and no bank
+  // streams while another group's last word waits for it. Here the bench
+  // grants u_partition's codewords itself. Lane 0 of each group is granted
+  // once the next group's last symbols have left the PHY, so its stream
+  // holds back that group's last lane 0 write, and cw_ready must wait for
+  // it. The fifth group takes slot 0 again and its lane 2 is granted last,
+  // once the group before it has left on the ISP. No word of a group may
+  // reach the ISP before its last correction message.
+
+  localparam int PT_GROUPS  = 5;
+  localparam int PT_STREAMS = 4 * PT_GROUPS;
+
+  longint pt_ready    [PT_GROUPS];
+  int     pt_slot     [PT_GROUPS];
+  int     pt_ready_count;
+  longint pt_grant    [PT_GROUPS][4];
+  longint pt_last_msg [PT_GROUPS][4];
+  longint pt_last_grant;
+  longint pt_s_start  [PT_STREAMS];
+  int     pt_s_group  [PT_STREAMS];
+  int     pt_s_lane   [PT_STREAMS];
+  int     pt_s_words  [PT_STREAMS];
+  int     pt_streams;
+
+  // Word w of a lane's codeword as sent, and as encoded
+  function automatic logic [31:0] partition_word(int g, int l, int w, bit original);
+    logic [31:0] word;
+    int          j;
+    word = 32'h0;
+    for (int k = 0; k < 4; k++) begin
+      j = 4 * w + k;
+      if (j < 255) begin
+        word[8 * k +: 8] = original ? st_orig[l][g][j] : st_sent[l][g][j];
+      end
+    end
+    return word;
+  endfunction
+
+  // cw_ready and the read stream of the partition
+  always @(posedge clk) begin
+    int n;
+    int w;
+    if (partition_live) begin
+      if (partition_cw_ready != 4'h0) begin
+        if (partition_cw_ready != 4'hF || partition_cw_slot != {4{partition_cw_slot[1:0]}}) begin
+          fail($sformatf("partition: cw_ready %04b with cw_slot %08b, expected all four lanes on one slot",
+                         partition_cw_ready, partition_cw_slot));
+        end
+        if (pt_ready_count < PT_GROUPS) begin
+          pt_ready[pt_ready_count] = cyc;
+          pt_slot[pt_ready_count]  = int'(partition_cw_slot[1:0]);
+        end
+        pt_ready_count++;
+      end
+      if (partition_rd_valid) begin
+        n = -1;
+        for (int s = pt_streams - 1; s >= 0 && s >= pt_streams - 2; s--) begin
+          w = int'(cyc - pt_s_start[s]) - 5;
+          if (n < 0 && w >= 0 && w < 64) begin
+            n = s;
+          end
+        end
+        if (n < 0) begin
+          fail("partition: rd_valid outside the 64 cycles of a granted stream");
+        end else begin
+          w = int'(cyc - pt_s_start[n]) - 5;
+          pt_s_words[n]++;
+          if (partition_rd_data != partition_word(pt_s_group[n], pt_s_lane[n], w, 1'b0)) begin
+            fail($sformatf("partition: group %0d lane %0d stream word %0d reads %08h, expected %08h",
+                           pt_s_group[n], pt_s_lane[n], w, partition_rd_data,
+                           partition_word(pt_s_group[n], pt_s_lane[n], w, 1'b0)));
+          end
+        end
+      end
+    end
+  end
+
+  // One message on the correction bus, then a free cycle
+  task automatic partition_message(input int g, input int l, input int w, input logic [31:0] mask,
+                                   input bit last);
+    partition_fix_lane  = 2'(l);
+    partition_fix_slot  = 2'(pt_slot[g]);
+    partition_fix_word  = 6'(w);
+    partition_fix_mask  = mask;
+    partition_fix_last  = last;
+    partition_fix_valid = 1'b1;
+    if (last) begin
+      pt_last_msg[g][l] = cyc;
+    end
+    wait_clk(1);
+    partition_fix_valid = 1'b0;
+    partition_fix_last  = 1'b0;
+    wait_clk(1);
+  endtask
+
+  // Corrections of one codeword after its stream, as the decoder would send
+  // them: one message for each word that differs, then the last message
+  task automatic partition_fix(input int g, input int l);
+    logic [31:0] mask;
+    wait_until_cycle(pt_grant[g][l] + 80);
+    for (int w = 0; w < 64; w++) begin
+      mask = partition_word(g, l, w, 1'b0) ^ partition_word(g, l, w, 1'b1);
+      if (mask != 32'h0) begin
+        partition_message(g, l, w, mask, 1'b0);
+      end
+    end
+    partition_message(g, l, 0, 32'h0, 1'b1);
+  endtask
+
+  // Grants are 64 cycles apart, as the top gives them
+  task automatic partition_grant(input int g, input int l);
+    int n;
+    wait_clk(1);
+    while (cyc < pt_last_grant + 64) begin
+      wait_clk(1);
+    end
+    partition_rd_lane  = 2'(l);
+    partition_rd_slot  = 2'(pt_slot[g]);
+    partition_rd_start = 1'b1;
+    n = pt_streams;
+    pt_s_start[n] = cyc;
+    pt_s_group[n] = g;
+    pt_s_lane[n]  = l;
+    pt_s_words[n] = 0;
+    pt_streams++;
+    pt_grant[g][l] = cyc;
+    pt_last_grant  = cyc;
+    wait_clk(1);
+    partition_rd_start = 1'b0;
+    fork
+      partition_fix(g, l);
+    join_none
+  endtask
+
+  task automatic test_partition();
+    int     first;
+    int     r;
+    int     hold;
+    longint latest;
+
+    watchdog = 20000;
+    pt_ready_count = 0;
+    pt_streams     = 0;
+    pt_last_grant  = -1000;
+    for (int g = 0; g < PT_GROUPS; g++) begin
+      pt_ready[g] = -1;
+      pt_slot[g]  = 0;
+      for (int l = 0; l < 4; l++) begin
+        pt_grant[g][l]    = -1;
+        pt_last_msg[g][l] = -1;
+      end
+    end
+
+    // port 0 of dut off, u_partition out of reset
+    lanes_setup(2);
+    bring_up(ctrl_value(6'h3E, 6'h00, 4));
+    wait_clk(1);
+    partition_on    = 1'b1;
+    partition_rst_n = 1'b0;
+    wait_clk(8);
+    partition_rst_n = 1'b1;
+    wait_clk(4);
+    $asserton(0, u_partition);
+    partition_live = 1'b1;
+    wait_clk(100);
+
+    // one line of five groups
+    stage_new(0, PT_GROUPS);
+    stage_errors_std();
+    so_space = 1;
+    stage_emit(first);
+
+    // grants
+    for (int g = 0; g < PT_GROUPS; g++) begin
+      while (pt_ready_count <= g && cyc < watchdog - 3000) begin
+        wait_clk(1);
+      end
+      if (pt_ready_count <= g) begin
+        fail($sformatf("partition: group %0d never became ready", g));
+        break;
+      end
+      if (g < PT_GROUPS - 1) begin
+        for (int l = 1; l < 4; l++) begin
+          partition_grant(g, l);
+        end
+        r = (first + g + 1) & (RING - 1);
+        while (g_arr_n[0][r] < 4 && cyc < watchdog - 3000) begin
+          wait_clk(1);
+        end
+        partition_grant(g, 0);
+      end else begin
+        partition_grant(g, 1);
+        partition_grant(g, 3);
+        while (pt_last_msg[g - 1][0] < 0 && cyc < watchdog - 3000) begin
+          wait_clk(1);
+        end
+        partition_grant(g, 0);
+        // the ISP is free for this group once the one before it has gone out
+        r = (first + g - 1) & (RING - 1);
+        while ((pt_last_msg[g][0] < 0 || pt_last_msg[g][1] < 0 || pt_last_msg[g][3] < 0 || g_last[0][r] < 0)
+               && cyc < watchdog - 3000) begin
+          wait_clk(1);
+        end
+        wait_clk(150);
+        partition_grant(g, 2);
+      end
+    end
+    wait_idle("partition", 6000);
+
+    // slots and streams
+    if (pt_ready_count != PT_GROUPS) begin
+      fail($sformatf("partition: cw_ready pulsed %0d times for %0d groups", pt_ready_count, PT_GROUPS));
+    end
+    if (pt_slot[PT_GROUPS - 1] != pt_slot[0]) begin
+      fail("bench: the fifth group of the partition did not take the first group's slot");
+    end
+    for (int s = 0; s < pt_streams; s++) begin
+      if (pt_s_words[s] != 64) begin
+        fail($sformatf("partition: stream of group %0d lane %0d gave %0d words", pt_s_group[s], pt_s_lane[s],
+                       pt_s_words[s]));
+      end
+    end
+
+    // The lane 0 stream holds the bank for 64 cycles from the cycle after
+    // rd_start is taken, so the word that waits for it is written, and the
+    // slot made ready, after that. Fault 10 expects a longer hold.
+    hold = fault == 10 ? 200 : 65;
+    for (int g = 0; g + 1 < PT_GROUPS; g++) begin
+      note($sformatf("partition: group %0d ready %0d cycles after the lane 0 grant of group %0d",
+                     g + 1, pt_ready[g + 1] - pt_grant[g][0], g));
+      if (pt_ready[g + 1] <= pt_grant[g][0] + hold) begin
+        fail($sformatf("partition: group %0d ready %0d cycles after the lane 0 grant of group %0d, whose stream holds its last lane 0 word for more than %0d",
+                       g + 1, pt_ready[g + 1] - pt_grant[g][0], g, hold));
+      end
+    end
+
+    // ISP order
+    for (int g = 0; g < PT_GROUPS; g++) begin
+      latest = -1;
+      for (int l = 0; l < 4; l++) begin
+        if (pt_last_msg[g][l] > latest) begin
+          latest = pt_last_msg[g][l];
+        end
+      end
+      if (fault == 11) begin
+        latest = latest + 1000;
+      end
+      r = (first + g) & (RING - 1);
+      note($sformatf("partition: group %0d in slot %0d, first ISP word %0d cycles after its last message",
+                     g, pt_slot[g], g_first[0][r] - latest));
+      if (g_first[0][r] <= latest) begin
+        fail($sformatf("partition: group %0d reached the ISP %0d cycles before its last correction message",
+                       g, latest - g_first[0][r]));
+      end
+    end
+    partition_live = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Start-up and run selection
   // ===========================================================================
 
@@ -3805,6 +4184,7 @@ module ecrx_tb;
       "lanes":        test_lanes();
       "losses":       test_losses();
       "reset_events": test_reset_events();
+      "partition":    test_partition();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

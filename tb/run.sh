@@ -25,6 +25,7 @@ RUNS=(
   "+test=lanes"
   "+test=losses"
   "+test=reset_events"
+  "+test=partition"
 )
 
 # packages first, then every other source
