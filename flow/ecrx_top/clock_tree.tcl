@@ -127,12 +127,12 @@ proc clock_leaves {block net prefix master_name limit {pairs 0}} {
 set leaf_size   16
 set tap_size    8
 set gate_size   4
-set upper_size  {12 4 4}
+set upper_size  {8 4 4}
 
 set leaf_cell   BUFx4f_ASAP7_75t_L
 set tap_cell    BUFx8_ASAP7_75t_L
-set trunk_cell  BUFx12_ASAP7_75t_L
-set wide_gate   ICGx3_
+set trunk_cell  BUFx16f_ASAP7_75t_L
+set wide_gate   ICGx5_
 
 
 # Clock wires are estimated on M6, where the router keeps the spine
@@ -277,10 +277,18 @@ foreach pin $partitions {
     lappend east $branch
   }
 }
+# An arm drives two branches at most. One arm on three branches, 300 um of
+# M6 and M7, gave 82 ps at the branches' inputs at SS.
 set arms {}
 foreach {name branches} [list west $west east $east] {
-  lappend arms [clock_buffer_at $block clk_spine_$name $trunk_cell $clock_net $branches \
-    [lindex [clock_centre $branches] 0] $spine_y]
+  set branches [lsort -integer -index 1 $branches]
+  set index 0
+  for {set first 0} {$first < [llength $branches]} {incr first 2} {
+    set pair [lrange $branches $first [expr {$first + 1}]]
+    lappend arms [clock_buffer_at $block clk_spine_${name}_$index $trunk_cell $clock_net $pair \
+      [lindex [clock_centre $pair] 0] $spine_y]
+    incr index
+  }
 }
 
 set spine [clock_buffer_at $block clk_spine $trunk_cell $clock_net [concat $arms [list $register_root]] \

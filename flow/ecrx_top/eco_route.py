@@ -314,10 +314,16 @@ def check(args, files):
         acted += 1
         both = frozenset(nets) in previous
         repeated += both
+        # Against a supply net only the changed net is routed again, since
+        # the grid is never rerouted
         for name in nets:
             net = block.findNet(name)
-            if net is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
-                sys.exit(f"eco_route: marker net {name} is not a signal net of the database")
+            if net is None:
+                sys.exit(f"eco_route: marker net {name} is not a net of the database")
+            if net.getSigType() in ("POWER", "GROUND"):
+                continue
+            if net.getSigType() not in ("SIGNAL", "CLOCK"):
+                sys.exit(f"eco_route: marker net {name} is not a signal or supply net of the database")
             if name in changed or both:
                 again.add(name)
     print(f"eco_route: check of attempt {args.attempt}: {len(markers)} markers over the die, "
