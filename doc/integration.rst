@@ -56,27 +56,32 @@ manifest, into ``build/handoff/ecrx_port`` and ``build/handoff/ecrx_top``.
 The files of each level are given in the table below, for a level named
 LEVEL.
 
-========================  =====================================================
-File                      Content
-========================  =====================================================
-``LEVEL.gds``             layout, the top's with the partitions' layout
-``LEVEL.lef``             abstract, every used layer blocked save the pins
-``LEVEL.v``               netlist without fill, tap and decap cells, for timing
-                          and simulation
-``LEVEL_physical.v``      netlist with fill, tap and decap cells and the supply
-                          connections, for LVS and power analysis
-``LEVEL.spef``            parasitics, one file for SS, TT and FF, since the
-                          kit has one RC rule set
-``LEVEL_<corner>.lib``    timing model of ``func`` at SS, TT and FF
-``LEVEL_<mode>_<corner>.sdc``
-                          constraints of ``func`` and ``shift`` as timed on the
-                          routed tree at SS, TT and FF
-``tech/derate.tcl``       derates and transition limits of ``make tech``
-``tech/liberty.mk``       Liberty lists of ``make tech`` by corner
-``MANIFEST.txt``          each file's kind, corner or mode, size, sha256 and
-                          source, the commit, the stage stamps and the
-                          sign-off report it was judged by
-========================  =====================================================
+==============================  =====================================================
+File                            Content
+==============================  =====================================================
+``LEVEL.gds``                   layout, the top's with the partitions' layout
+``LEVEL.lef``                   abstract, every used layer blocked save the pins; the
+                                top's blocked outside the keep-out, with its L-shaped
+                                footprint on OVERLAP
+``ecrx_top_tech.lef``           the kit's technology LEF with the OVERLAP layer
+                                added, to read in place of the kit's with the top's
+                                abstract
+``LEVEL.v``                     netlist without fill, tap and decap cells, for timing
+                                and simulation
+``LEVEL_physical.v``            netlist with fill, tap and decap cells and the supply
+                                connections, for LVS and power analysis
+``LEVEL.spef``                  parasitics, one file for SS, TT and FF, since the kit
+                                has one RC rule set
+``LEVEL_<corner>.lib``          timing model of ``func`` at SS, TT and FF
+``LEVEL_<mode>_<corner>.sdc``   constraints of ``func`` and ``shift`` as timed on the
+                                routed tree at SS, TT and FF
+``tech/derate.tcl``             derates and transition limits of ``make tech``
+``tech/liberty.mk``             Liberty lists of ``make tech`` by corner
+``MANIFEST.txt``                each file's kind, corner or mode, size, sha256 and
+                                source, the commit, the stamps of every stage that
+                                the views come from and the sign-off report it was
+                                judged by
+==============================  =====================================================
 
 The Liberty files of the kit are not handed over, not even the copies that
 ``make tech`` writes with a lower pin limit. The manifest lists each with
@@ -401,6 +406,43 @@ the handed-over ``shift`` constraints carry for every clock gate,
 arc of a clock gate whose SE pin is held at 1, and every gated flop goes
 untimed.
 
+9.3 Spare cells
+---------------
+
+Both levels carry spare cells for a late fix in the metal layers alone. They
+stand in clusters of 15 cells, 1.75 um2 each, given in the table below. The
+design plan, section 12, gives how the flow places and keeps them.
+
+==========================================  ============================================
+Cells of one cluster                        Connection
+==========================================  ============================================
+2 ``NAND2x1``, 2 ``INVx1``, ``AOI22x1``,    every input on the cluster's low tie
+``BUFx2``, ``BUFx4``
+2 ``NOR2x1``, ``OAI22x1``, ``XOR2x1``       every input on the cluster's high tie
+2 ``DFFHQNx1``                              D on the low tie, CLK on the clock tree, out
+                                            of the scan chains
+``TIELOx1``, ``TIEHIx1``                    drive ``spare_<NN>_low`` and
+                                            ``spare_<NN>_high``
+==========================================  ============================================
+
+Every cell is LVT and named ``spare_<NN>_<kind>``, and every output is open.
+The partition holds 21 clusters and the top 42, about 1% of each level's
+cell area, placed so that every register lies within 30 um (Manhattan, to the
+cluster's centre) of one. On the routed partition the farthest register lies
+24.1 um from its cluster (``port-signoff7``). ``runs/ecrx_port/spares.csv``
+gives each of its clusters' centre, the clock of its flops and the count of
+registers nearest to it, as ``make spare_coverage`` wrote it. A cluster of
+the partition stands at the same place in all six copies. The top's list
+comes from ``make top-spare-coverage`` on the routed top, which has not run
+yet.
+
+The spare flops hang on the clock tree behind its free leaf buffers, on the
+clock of the nearest register, so a change that uses one adds no sink to the
+tree. The gates, tie cells and tie nets are dont_touch from placement on,
+and the flops from the clock tree on. A metal-only change must clear that
+flag on each cell and net that it rewires, since the database refuses to
+disconnect a pin of a dont_touch cell or net.
+
 10. Timing views and derates
 ============================
 
@@ -492,13 +534,15 @@ The block relies on the conditions below, which lie outside it.
 13. Open items
 ==============
 
-Release 1.1 (commit ``efe8777``) is signed off: one ``make signoff`` from a
-clean checkout (run ``release4``) passed the sign-off command on both
-levels and every project check, ``make handoff`` in the same checkout
-passed its view check (``handoff5``), and the release bars of both levels
-passed (``port-release4``, ``top-release4``). No target is open. Release
-1.0 (commit ``391beb8``) is not signed off: it failed the top's trunk share
-and the repair's wire comparison, which release 1.1 closes. The table
+Release 1.1 (commit ``efe8777``) passed one ``make signoff`` from a clean
+checkout (run ``release4``) on both levels with every project check of that
+commit, ``make handoff`` in the same checkout passed its view check
+(``handoff5``), and the release bars of both levels passed
+(``port-release4``, ``top-release4``). It misses the specification's 60 ps
+of clock transition at SS, which no check of that commit measured: the
+partition reads 68.7 ps and the top 82.1 ps (``clockslew1``). Release 1.2,
+with spare cells, the top's abstract with the keep-out open and trees
+changed for the clock transition, is not yet closed. The table
 below gives what integration should still know.
 
 =========================================  =====================================================
@@ -512,12 +556,15 @@ Estimates                                  the figures of section 11 rest on the
 Hold at FF                                 +3.1 ps in flat timing, +6.3 ps in the partition
                                            (``top-checks3``, ``port-signoff5``): met, with
                                            little margin
-Keep-out in the top's abstract             the LEF blocks the keep-out with the rest of the
-                                           outline (section 4)
+Clock transition at SS                     over 60 ps on release 1.1 at both levels
+                                           (``clockslew1``); met by main's partition
+                                           (44.0 ps), not by the trial top (87.3 ps on 4
+                                           pins, ``top-exp1``)
+Keep-out in the top's abstract             release 1.1 blocks it with the rest of the
+                                           outline; main cuts it out (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)
-Hand-off check                             compares WNS only, at SS and FF. The partition's
-                                           FF model at SS moved the top's hold by 40 ps but
-                                           its setup by 2.6 ps, inside the tolerance
-                                           (run record *Hand-off files and their
-                                           check*)
+Hand-off check                             release 1.1's compared WNS only; main's compares
+                                           slacks, TNS, failing endpoints, transitions and
+                                           endpoint counts (``handoff-check1``, run on
+                                           release 1.1's files only)
 =========================================  =====================================================

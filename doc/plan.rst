@@ -284,6 +284,15 @@ global route of its own on M6 and M7 whose guides below M6 are cut to such
 windows. The top's tree is balanced to the partitions' insertion delay.
 SRAM clock pins hang on the register tree.
 
+Every clock pin must see at most 60 ps of transition at SS, which the
+sign-off command judges only at typical. ``make clock_slew
+top-clock-slew`` measures it on each routed level. Release 1.1 did not meet
+it: its partition read 68.7 ps on the pins of 32-flop leaf buffers and
+61.9 ps behind ``ICGx3`` gates on 9 to 12 flops, and its top 82.1 ps at the
+spine's branch buffers. The partition's free leaves now take 24 flops at
+most, which the halving of the leaf groups turns into about 15, and gates on
+more than 8 flops are ``ICGx5``. That partition reads 44.0 ps at SS.
+
 Partitions route signals on M1 to M6 and carry their grid on M1, M2, M5 and
 M6, with M6 straps as their supply pins. The top routes signals on M1 to M7
 and adds M7 straps down to the partitions' M6, and M8 and M9 straps, with M9
@@ -471,3 +480,90 @@ reset. With that RTL the top testbench covers 99.3% of lines and 97.6% of
 branches, with no exclusion, and coverage runs in CI from the freeze on. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, and its commit gives that reason.
+
+12. Spare cells
+===============
+
+Both levels carry spare cells, so that a late functional fix can be made in
+the metal layers alone. The cells stand in clusters, and each cluster holds
+the mix given in the table below, 15 cells and 1.75 um2 in all. Every cell
+is of the LVT flavour, the flow's first, and none is barred by the
+platform's do-not-use list.
+
+=========================  =====  ==========  ===================================
+Cell                       Count  Area, um2   Inputs
+=========================  =====  ==========  ===================================
+``NAND2x1``                2      0.087 each  on the cluster's low tie
+``NOR2x1``                 2      0.087 each  on the high tie
+``INVx1``                  2      0.044 each  on the low tie
+``AOI22x1``                1      0.146       on the low tie
+``OAI22x1``                1      0.146       on the high tie
+``XOR2x1``                 1      0.175       on the high tie
+``BUFx2``                  1      0.073       on the low tie
+``BUFx4``                  1      0.102       on the low tie
+``DFFHQNx1``               2      0.292 each  D on the low tie, CLK on the clock
+``TIELOx1``                1      0.044       drives the low tie net
+``TIEHIx1``                1      0.044       drives the high tie net
+=========================  =====  ==========  ===================================
+
+Every instance is named ``spare_<NN>_<kind>`` (``spare_07_nand2_0``, say),
+and its tie nets ``spare_<NN>_low`` and ``spare_<NN>_high``. No other cell
+or net carries the prefix. Each cell's outputs are left open, so that a
+change in metal cuts an input off its tie and joins the cell to the logic.
+
+The counts give each level about 1% of its standard-cell area, as the table
+below shows.
+
+==========  ========  =========  ===================  ==========================
+Level       Clusters  Area, um2  Cell area, um2       Placement
+==========  ========  =========  ===================  ==========================
+partition   21        36.7       3,730 (release 1.1)  1.0%, core utilization
+                                                      52.4% at the start
+top         42        73.5       7,434 (release 1.1)  1.0%
+==========  ========  =========  ===================  ==========================
+
+The clusters are inserted by the flow after global placement, in the same
+step that stitches the scan chains, and never in the RTL. Inserted earlier,
+they would enlarge the cores that the floorplan sizes from the synthesized
+area, and the floorplan's dead-logic and tie steps would remove or rewire
+them. Both outlines therefore stay exactly as in release 1.1. The site of
+each cluster is chosen in two passes on the global placement. The first
+pass takes sites, by a greedy set cover, until every register of the level
+lies within 24 um of one, the top's boundary band along the partitions and
+its reset control included. The remaining clusters are then shared over the
+level's units in proportion to their cells, each at the unit's point
+farthest from every site already taken. The units are the four lanes,
+``slot_ctrl``, ``isp_stream`` and ``port_io`` in the partition, and the
+decoder, scheduler, APB and counter regions at the top. Sites are the
+centres of placed cells, never in a bank's or partition's halo, a channel
+between partitions or within 3 um of the keep-out, and the clusters keep
+clear of the clock trunks, which are routed on M5 and above.
+
+On the partition's global placement the first pass took 16 sites and the
+second one for each lane and one for ``slot_ctrl`` (run ``port-spares1``),
+and on the top's 34 and 8 (``top-exp1``). The 6 um between the 24 um of the
+first pass and the goal of 30 um allow for
+legalization and repair. The distance is the Manhattan distance from a
+register's centre to the centre of the nearest cluster's cells, and
+``make spare_coverage`` and ``make top-spare-coverage`` measure it on each
+routed database.
+
+The gates, tie cells and tie nets are dont_touch from insertion on, so no
+repair, buffering or dead-logic step removes, resizes, buffers or rewires
+them. The spare flops are left free until the clock tree is built, because
+the tree builder moves every sink between nets and a dont_touch flop stops
+it, and are dont_touch from then on. A metal-only change must clear the
+flag on the cells and nets that it rewires, since the database refuses to
+disconnect a pin of a dont_touch cell or net.
+
+The spare flops' clock pins are on the tree, each on the clock of the
+register nearest its cluster (``clk`` in the partition, ``clk`` or ``pclk``
+at the top), behind the free leaf buffers. A change that uses a spare flop
+then needs no new clock wiring and no change to the tree's cells or sinks,
+which the sign-off command's frozen check compares. The cost is 42 sinks in
+each partition and 84 at the top, under 1% of the tree's load at either
+level. The spare flops stay out of the scan chains, so that taking one
+needs no restitching. The floorplan checks of both levels and the scan
+flush exempt the prefix, each with its reason, and each still fails a plain
+flop that is not a spare. The spares change no port of the partition and no
+pin of its abstract.

@@ -99,3 +99,12 @@ top-signoff9,ecrx_top,signoff,28.9,0.0,10.1,,0,,"top sign-off in release4 (make 
 top-checks3,ecrx_top,checks,12.9,0.0,3.1,,,,"top checks in release4: wire comparison 0 untouched nets changed, 645 touched routed again, 623 new; trunk 4.17% below M6 (281.2 um), skew 318.7 ps SS and 202.8 ps FF; check_top_floorplan met; SLVT 18.8% and 27.7%; reset_sim 33 known; scan flush 29 chains of 36,436 flops; flat timing PASS: func SS +12.9, func FF hold +6.3, shift SS +2571.8, shift FF hold +3.1 ps, 29 excepted, 0 unconstrained"
 handoff5,both,handoff,,,,,,,"make handoff and make test_handoff_check in release4's clone after make signoff: every stage current, 16 files and a manifest with stage stamps for each level, view check PASS on both levels with every figure equal to sign-off's; failing cases rejected"
 top-release4,ecrx_top,release,28.9,,10.1,,0,,"signoff run signoff/ecrx_top.toml --release -j 12 on release4's clone, started after the top's sign-off, beside the top checks and the hand-off, 25.9 min: SIGNOFF PASS ecrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults"
+keepout1,ecrx_top,handoff,,,,,,,"top-handoff-steps on release 1.1's final top with the keep-out cut out of the abstract: 24 layers blocked outside the keep-out, footprint on OVERLAP; check_abstract_keepout PASS, nine failing cases rejected; keepout_placement: stand-in in the corner with no footprint overlap"
+handoff-check1,both,handoff,,,,,,,"wider view check on release 1.1's hand-off files: database and views sessions equal to 1 fs in every mode at SS and FF, timed and excepted endpoints equal to sign-off's (20,402 and 0; 32,288 and 5,036); nine failing cases rejected"
+port-spares1,ecrx_port,views,,,,,,,"partition with 21 spare clusters (16 covering, 5 by region); first global route stopped in the trunk route (ODB-0364 on a spare tie net), then routed to views with the flags cleared in the trunk route's scratch copy"
+port-signoff6,ecrx_port,signoff,,,,,,,"sign-off of port-spares1: SIGNOFF FAIL, clocks: slew/func/TT 61.8 ps at clk_leaf_52's flops, 7 of 4870 pins over 60 ps; clock_slew at SS 73.5 ps, 107 of 5659 pins over"
+clockslew1,both,checks,,,,,,,"clock_slew on release 1.1's routed levels at SS: partition 60 of 5617 clock pins over 60 ps, worst 68.7 ps; top 66 of 9230, worst 82.1 ps at clk_branch_u_port2/A"
+port-slew1,ecrx_port,views,,,,,,3799.2,"partition rebuilt from the clock tree with 24-flop free leaves (128 leaf buffers) and ICGx5 on gates over 8 flops; clock tree 96 s, global route 359 s, detailed route 759 s, finish 116 s, views 59 s"
+port-signoff7,ecrx_port,signoff,38.0,0.0,7.7,,0,3799.2,"sign-off of port-slew1 with the bench of the working tree at the time: SIGNOFF PASS ecrx_port: 29 passed; hold +26.4 SS, +7.7 FF; clock slew TT 30.3 ps; skew 36.4 ps; 28.99 mW; 25,745 cells; drop 0.82%; trunk 2.98% below M5; check_floorplan met (52.4%); scan flush 4 chains of 4,828; spare_coverage PASS, farthest 24.1 um; clock_slew PASS, worst 44.0 ps at SS"
+top-spares1,ecrx_top,grt,-0.0,-0.0,10.7,,,,"top on port-slew1 with 42 spare clusters (34 covering, 8 by region) and release 1.1's tree: clock tree SS -7.9, FF hold -17.6 ps; global route SS -0.0, hold +14.3 SS and +10.7 FF; detailed route killed by the kernel at 24.6 GB beside top-exp1's"
+top-exp1,ecrx_top,finish,1.8,0.0,3.9,,,7439.3,"top on port-slew1 with the tree of 55a2d14: clock tree SS -46.9 ps; global route SS -42.7 ps (isp2_ready into u_port2); route 1,415 s; finished SS +1.8, hold +11.1 SS and +3.9 FF, 52,959 cells; clock_slew at SS 4 of 9440 pins over 60 ps, worst 87.3 ps at clk_trunk_1_3/A; repair stopped in its route on a marker against VSS"

@@ -19,21 +19,32 @@ in `doc/integration.rst`.
 
 ## Status
 
-Release 1.1 is commit `efe8777`, and it is signed off. `make signoff` was
-run on it from a clean checkout with `build/` empty (`release4`, 4 h 27 min
-of wall time, exit status 0, nothing run by hand; run record *Release 1.0:
-make signoff from a clean checkout*, section 7): both levels passed the
-sign-off command, `SIGNOFF PASS ecrx_port: 28 passed` and
-`SIGNOFF PASS ecrx_top: 29 passed`, and every project check passed: flat
-timing in both modes at SS and FF, the scan flush of both levels, the
-reset simulation, both clock trunk reports, the SLVT share, both floorplan
-checks and the routed repair's wire comparison. `make handoff` then ran in
-the same checkout and its view check passed on both levels with every
-figure equal to sign-off's (`handoff5`). The command's release bars on that
-checkout printed `SIGNOFF PASS ecrx_port: 29 passed` (`port-release4`) and
-`SIGNOFF PASS ecrx_top: 30 passed` (`top-release4`). The RTL is frozen at commit `69c1eca`
-(design plan, section 11). Commits after `efe8777` change only the run
-records, the README and the notes.
+Release 1.1 is commit `efe8777`. `make signoff` was run on it from a clean
+checkout with `build/` empty (`release4`, 4 h 27 min of wall time, exit
+status 0, nothing run by hand; run record *Release 1.0: make signoff from
+a clean checkout*, section 7): both levels passed the sign-off command,
+`SIGNOFF PASS ecrx_port: 28 passed` and `SIGNOFF PASS ecrx_top: 29 passed`,
+and every project check of that commit passed. `make handoff` then ran in
+the same checkout and its view check passed on both levels (`handoff5`),
+and the command's release bars printed `SIGNOFF PASS ecrx_port: 29 passed`
+(`port-release4`) and `SIGNOFF PASS ecrx_top: 30 passed` (`top-release4`).
+Release 1.1 misses one target of the specification that no check of that
+commit measured: at most 60 ps of transition on clock nets at SS, which the
+sign-off command judges only at typical. Its partition reads 68.7 ps and
+its top 82.1 ps at SS (`clockslew1`, `make clock_slew top-clock-slew`), so
+release 1.1 is not signed off against the specification.
+
+Release 1.2 is in progress and not signed off. Main adds spare cells at
+both levels, the top's abstract with the keep-out open, the wider hand-off
+view check, manifests of every stage, `make signoff-record`, better bench
+runs for the mutant survivors, the check of clock transition at SS and
+clock trees changed for it (run record *Release 1.2: spare cells and clock
+transition at SS*). The partition with its spares passes the sign-off
+command, `SIGNOFF PASS ecrx_port: 29 passed` (`port-signoff7`), and every
+partition check, with 44.0 ps of clock transition at SS. The top with its
+spares and new tree (`top-exp1`) is finished but not yet repaired or signed
+off, and 4 of its clock pins still read over 60 ps at SS. The RTL is frozen
+at commit `69c1eca` (design plan, section 11).
 
 Release 1.0 (`391beb8`, `release1`) was not signed off: both levels passed
 the sign-off command there, but the top's clock trunk share (15.12% below
@@ -45,8 +56,8 @@ die and routes both nets of a marker that two checks in a row find (run
 records *ecrx_top: trunk route on M6 and M7, repair with held nets* and
 *ecrx_top: corner spacing of the repair route, hand-off SDC*).
 
-The figures below come from `release4`, the run of the release commit,
-under the names that `runs/runs.csv` gives its parts: the partition's
+The figures below come from `release4`, the run of release 1.1, save the
+clock transition at SS, under the names that `runs/runs.csv` gives its parts: the partition's
 sign-off `port-signoff5` (the same figures as `port-signoff4`), the top's
 sign-off `top-signoff9` and the top checks `top-checks3`.
 `runs/signoff.csv` holds the figures that each level's sign-off run wrote
@@ -58,6 +69,7 @@ with `--record` in `release4`.
 | Hold at SS and FF | no negative slack | partition: +25.0 ps at SS, +6.3 ps at FF; top: +18.7 ps at SS, +10.1 ps at FF in both modes; flat: +3.1 ps at FF | `port-signoff5`, `top-signoff9`, `top-checks3` |
 | Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: +2.86 ns; flat: +2.57 ns, scan enable included | `port-signoff5`, `top-signoff9`, `top-checks3` |
 | Clock slew at registers (TT) | 60 ps | partition: 56.8 ps; top: 48.6 ps | `port-signoff5`, `top-signoff9` |
+| Clock transition at SS | 60 ps | not met: partition 68.7 ps, top 82.1 ps; release 1.2's partition 44.0 ps (`port-signoff7`), its trial top 87.3 ps on 4 pins (`top-exp1`) | `clockslew1` |
 | Data slew | 110 ps | partition: no violation; top: no violation | `port-signoff5`, `top-signoff9` |
 | Clock trunk wire below M5 (partition) | at most 5% | 3.40%, the trunk routed ahead of the signal nets | `make clock_trunk` in `release4` |
 | Clock trunk wire below M6 (top) | at most 5% | 4.17%, the trunk routed ahead of the signal nets | `make top-clock-trunk` in `top-checks3` |
@@ -80,7 +92,7 @@ with `--record` in `release4`.
 
 | Closed | Open |
 |---|---|
-| sign-off of both levels from one `make signoff` of a clean checkout of the release commit (`release4`: SIGNOFF PASS on each, every project check passing); the release bars of both levels (`port-release4`, `top-release4`); `make handoff` with both manifests and the view check (every figure equal to sign-off's, `handoff5`); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires | none of the targets; the notes under *Open items* below |
+| sign-off of both levels from one `make signoff` of a clean checkout of the release commit (`release4`: SIGNOFF PASS on each, every project check passing); the release bars of both levels (`port-release4`, `top-release4`); `make handoff` with both manifests and the view check (every figure equal to sign-off's, `handoff5`); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires | clock transition at SS: release 1.1 at both levels, the top of main (`signoff/pending`); release 1.2: the top's repair, sign-off and checks with its spares, `make signoff-record` and the release run; the notes under *Open items* below |
 
 ## Tools
 
@@ -96,7 +108,7 @@ machine image.
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` |
-| `make ci` | model and unit tests, the four-state reset simulation and the failing cases of the scan flush, the reset simulation and the wire comparison, the lock, design, bench, mutant and coverage checks of `ecrx_top`, the partition through placement with `signoff --early` and its floorplan check, and the top through global placement on stand-in partition views with `signoff --early` on its synthesized netlist and its floorplan and scan check, all but the decoder region's containment, which `make check_top_floorplan` judges on the legal placement |
+| `make ci` | model and unit tests, the four-state reset simulation and the failing cases of the scan flush, the reset simulation, the wire comparison and the keep-out check, the lock, design, bench, mutant and coverage checks of `ecrx_top`, the partition through placement with `signoff --early`, its floorplan check and the spare check's failing case, and the top through global placement on stand-in partition views with `signoff --early` on its synthesized netlist and its floorplan and scan check, all but the decoder region's containment, which `make check_top_floorplan` judges on the legal placement |
 | `make tech` | derate and limit file and Liberty copies in `build/tech/` |
 | `make synth floorplan place cts grt route finish` | partition stages, each redone when its inputs' content changes |
 | `make views` | partition hand-off views: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF, SDC |
@@ -107,6 +119,10 @@ machine image.
 | `make top-handoff` | top hand-off views, as for the partition |
 | `make handoff` | both levels' views, collected with a manifest into `build/handoff/`, and timed again against sign-off (`make handoff_check`, failing case `make test_handoff_check`) |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff-record` | the sign-off command on each level with `--record`, which rewrites `runs/signoff.csv`; run once on the closing databases and committed ahead of a release commit |
+| `make spare_coverage top-spare-coverage` | spare clusters whole, on their own ties, clear of the keep-out, the channels and the clock trunk, and every register within 30 um of one, on each routed level (failing cases `make test_spare_coverage test_spare_coverage_routed`) |
+| `make clock_slew top-clock-slew` | every clock pin against 60 ps at SS on each routed level (failing case `make test_clock_slew`) |
+| `make check_abstract_keepout keepout_placement` | the top's abstract and GDS against the keep-out, and a stand-in macro placed in the corner beside the block (failing cases `make test_check_abstract_keepout`) |
 | `make clock_trunk top-clock-trunk` | clock trunk wire by layer, skew and insertion of each level |
 | `make slvt check_floorplan check_top_floorplan` | SLVT share, and the floorplan and scan targets of each level |
 | `make check_top_global_place` | the top's floorplan and scan targets on its global placement, as CI runs them |
@@ -120,13 +136,16 @@ folder elsewhere.
 
 ## Open items
 
-`signoff/pending` is empty at this commit, and no target is open. What
-remains to note:
+`signoff/pending` holds one row of the project's own, the top's clock
+transition at SS. What else remains to note:
 
 | Item | State |
 |---|---|
-| Hand-off manifests | name the commit as `efe8777...-dirty`: the sign-off run's `--record` had changed one figure of `runs/signoff.csv` in the clone before `make handoff` (the top's hold slack, 0.010026 to 0.010055 ns), committed after the run |
+| Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; main's partition meets it (44.0 ps), the trial top does not (4 pins, worst 87.3 ps at the level-1 trunk buffers, `top-exp1`) |
+| Release 1.2 | the top with its spares is finished (`top-exp1`) but its repair, slew pass, sign-off, checks, hand-off, `make signoff-record` and the release run are still to run; the wider view check and the keep-out check have run only on release 1.1's files (`handoff-check1`, `keepout1`) |
+| Hand-off manifests of release 1.1 | name the commit as `efe8777...-dirty`, because the release run's `--record` changed `runs/signoff.csv`; `make signoff` no longer records, `make signoff-record` does |
 | Estimates | power, static drop and the bank paths rest on the SRAM's only view, typical (integration notes, section 11) |
-| Thin margins | hold at FF: +3.1 ps in flat timing (`top-checks3`), +6.3 ps in the partition (`port-signoff5`); both pass, with little to spare |
-| Keep-out, capture, hand-off check | the top's abstract blocks the keep-out with the rest of the outline; capture is not timed as a mode of its own; the hand-off check compares WNS only, at SS and FF (integration notes, section 13) |
+| Thin margins | hold at FF: +3.1 ps in flat timing (`top-checks3`), +6.3 ps in the partition of release 1.1 (`port-signoff5`) and +7.7 ps in main's (`port-signoff7`); both pass, with little to spare |
+| Capture | not timed as a mode of its own (integration notes, section 13) |
+| Mutant survivors | seven of the ten of release4's draws remain, each with a written argument that no legal input reaches it or that it changes no output (run record of the bench and mutants, section 4) |
 | Not judged | antenna (the kit has no antenna rules), frozen views and rebuilt views: the sign-off command printed each as not applicable |
