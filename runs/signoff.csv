@@ -1,18 +1,18 @@
 name,figure,value
 ecrx_port,bench_cycles,21055
 ecrx_port,bench_decode_interval,64
-ecrx_port,cell_area_um2,3730.61
+ecrx_port,cell_area_um2,3799.21
 ecrx_port,core_area_um2,9431.92
 ecrx_port,die_area_um2,9856.37
 ecrx_port,excepted_endpoints,0
 ecrx_port,exceptions,4
-ecrx_port,hold_slack_ns,0.006288
+ecrx_port,hold_slack_ns,0.007659
 ecrx_port,period_ns,0.9645
-ecrx_port,power_mw,28.47
-ecrx_port,setup_slack_ns,0.028846
+ecrx_port,power_mw,28.9902
+ecrx_port,setup_slack_ns,0.037982
 ecrx_port,synth_cells,23033
 ecrx_port,timed_endpoints,20402
-ecrx_port,wire_length_um,106061
+ecrx_port,wire_length_um,106752
 ecrx_top,bench_cycles,21055
 ecrx_top,bench_decode_interval,64
 ecrx_top,cell_area_um2,7434.17
