@@ -7,10 +7,20 @@
 # ==============================================================================
 
 # Items are {object x y}, in database units. Groups of at most limit items, by
-# halving the set across the longer side of its bounding box.
-proc clock_split {items limit} {
+# halving the set across the longer side of its bounding box. With span, a
+# group of two or more items is halved as well while the half perimeter of its
+# bounding box exceeds span.
+proc clock_split {items limit {span {}}} {
   if {[llength $items] <= $limit} {
-    return [list $items]
+    if {$span eq "" || [llength $items] < 2} {
+      return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span} {
+      return [list $items]
+    }
   }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -19,8 +29,8 @@ proc clock_split {items limit} {
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clock_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [clock_split [lrange $sorted $half end] $limit]]
+  return [concat [clock_split [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [clock_split [lrange $sorted $half end] $limit $span]]
 }
 
 proc clock_centre {items} {
@@ -127,7 +137,17 @@ proc clock_leaves {block net prefix master_name limit {pairs 0}} {
 set leaf_size   16
 set tap_size    8
 set gate_size   4
-set upper_size  {8 4 4}
+set upper_size  {8 2 2 2 2}
+
+# The trunk buffers above the taps and gates drive long wires, whose
+# transition at SS grows with the square of their length. On the top built
+# with upper_size {8 4 4} (top-exp1), the level-2 buffers reached their
+# loads over up to 108 um and gave 70.7 to 87.3 ps at the level-1 inputs, and
+# one level-0 buffer whose two taps stood 117 um apart gave 62.8 ps behind a
+# repair buffer; a reach of 79 um stayed under 60 ps. Pairs above level 0, and
+# level-0 groups of at most trunk_span um of half perimeter, keep the reach
+# of every trunk net to about 66 um on that placement.
+set trunk_span  120
 
 set leaf_cell   BUFx4f_ASAP7_75t_L
 set tap_cell    BUFx8_ASAP7_75t_L
@@ -240,7 +260,8 @@ set level 0
 foreach limit $upper_size {
   set upper {}
   set index 0
-  foreach group [clock_split $items $limit] {
+  set span [expr {$level == 0 ? $trunk_span * $dbu : ""}]
+  foreach group [clock_split $items $limit $span] {
     lappend upper [clock_buffer $block clk_trunk_${level}_$index $trunk_cell $clock_net $group]
     incr index
   }
