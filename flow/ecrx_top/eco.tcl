@@ -109,6 +109,10 @@ foreach step $::env(ECO_STEPS) {
     hold {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
     }
+    setup {
+      # Run on a routed and extracted database, after the slew round
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    }
     default {
       error "eco: unknown step $step"
     }

@@ -320,8 +320,42 @@ top-eco-steps:
 # again with them. The result, the flow variant eco_slew, is what the
 # hand-off, the checks and sign-off read.
 TOP_SLEW      = $(TOP_BUILD)/eco_slew
+
+# A second round repairs setup in the func mode at SS, on the routed and
+# extracted result of the slew round, against the specification's
+# constraints, on paths with less than this slack in ps. The slew round's
+# buffers lengthen the paths through them, and are timed only once routed: on
+# top-tree2, two BUFx2 on the 129 ps net at wire18927/A took the output
+# isp5_data[4] from +30.4 to -0.8 ps, where the slew round itself read
+# +7.1 ps on its unrouted nets. Sign-off's extraction and the round's read
+# that path within 0.1 ps of each other (-0.843 and -0.8 ps).
+TOP_SLEW_SETUP_MARGIN = 5
 TOP_FINAL     = $(TOP_BUILD)/results/asap7/ecrx_top/eco_slew
 TOP_SLEW_RUN  = $(subst $(TOP_ECO),$(TOP_SLEW),$(subst $(TOP_REPAIRED),$(TOP_FINAL),$(TOP_ECO_RUN)))
+
+# One round: a repair pass with the given constraints and steps on a routed
+# and extracted database, the trunk nets that its changes touch, the route of
+# the touched nets with every other net held, and fill. Arguments: the pass's
+# name, its SDC, its steps, the input database and SPEF, and the output
+# database.
+define slew_round
+touch $(TOP_SLEW)/$(1)_touched.txt
+$(TOP_SLEW_RUN) ECO_TOUCHED=$(TOP_SLEW)/$(1)_touched.txt ECO_PASS=$(1) ECO_CORNER_LIBS="$(TOP_ECO_LIBS_SS)" \
+  ECO_SDC=$(2) ECO_STEPS="$(3)" ECO_SETUP_MARGIN=$(TOP_SLEW_SETUP_MARGIN) ECO_IN=$(4) ECO_SPEF=$(5) \
+  ECO_OUT=$(TOP_SLEW)/$(1).odb \
+  $(OPENROAD) -no_splash -threads $(TOP_ECO_CORES) -exit flow/ecrx_top/eco.tcl > $(TOP_SLEW)/$(1).log 2>&1
+$(OPENROAD) -python -no_splash -exit flow/ecrx_top/trunk_shorts.py --odb $(TOP_SLEW)/$(1).odb \
+  --touched $(TOP_SLEW)/$(1)_touched.txt > $(TOP_SLEW)/$(1)_trunk_shorts.log 2>&1 || { tail -5 $(TOP_SLEW)/$(1)_trunk_shorts.log; exit 1; }
+if [ -s $(TOP_SLEW)/$(1)_touched.txt ]; then \
+  $(OPENROAD) -python -no_splash -exit flow/ecrx_top/eco_route.py --odb $(TOP_SLEW)/$(1).odb \
+    --touched $(TOP_SLEW)/$(1)_touched.txt --out $(TOP_SLEW)/$(1)_routed.odb --report $(TOP_SLEW)/$(1)_route_drc.rpt \
+    --threads $(TOP_ECO_CORES) > $(TOP_SLEW)/$(1)_route.log 2>&1 || { tail -5 $(TOP_SLEW)/$(1)_route.log; exit 1; }; \
+else \
+  echo "eco_slew: no net to route" > $(TOP_SLEW)/$(1)_route.log; cp $(TOP_SLEW)/$(1).odb $(TOP_SLEW)/$(1)_routed.odb; \
+fi
+$(TOP_SLEW_RUN) ECO_IN=$(TOP_SLEW)/$(1)_routed.odb ECO_OUT=$(6) \
+  $(OPENROAD) -no_splash -exit flow/ecrx_top/eco_finish.tcl > $(TOP_SLEW)/$(1)_finish.log 2>&1
+endef
 
 .PHONY: top-eco-slew top-eco-slew-steps
 top-eco-slew: top-eco
@@ -331,27 +365,15 @@ top-eco-slew: top-eco
 	           flow/ecrx_port/trunk_route.py flow/ecrx_top/layer_rc.tcl flow/ecrx_port/report_stage.tcl \
 	           $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_VIEWS)/ecrx_port_SS.lib $(TOP_VIEWS)/ecrx_port.gds \
 	  --outputs $(addprefix $(TOP_FINAL)/6_final,.odb .def .v .spef .gds) \
-	  --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_SLEW_RUN)' \
+	  --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_SLEW_RUN) setup margin $(TOP_SLEW_SETUP_MARGIN)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-slew-steps
 
 top-eco-slew-steps:
 	rm -rf $(TOP_SLEW) $(TOP_FINAL) && mkdir -p $(TOP_SLEW) $(TOP_FINAL) $(TOP_BUILD)/logs/asap7/ecrx_top/eco_slew
-	touch $(TOP_SLEW)/touched.txt
-	$(TOP_SLEW_RUN) ECO_PASS=slew_SS ECO_CORNER_LIBS="$(TOP_ECO_LIBS_SS)" ECO_SDC=flow/ecrx_top/flow.sdc \
-	  ECO_STEPS=slew ECO_IN=$(TOP_REPAIRED)/6_final.odb ECO_SPEF=$(TOP_REPAIRED)/6_final.spef \
-	  ECO_OUT=$(TOP_SLEW)/slew_SS.odb \
-	  $(OPENROAD) -no_splash -threads $(TOP_ECO_CORES) -exit flow/ecrx_top/eco.tcl > $(TOP_SLEW)/slew_SS.log 2>&1
-	$(OPENROAD) -python -no_splash -exit flow/ecrx_top/trunk_shorts.py --odb $(TOP_SLEW)/slew_SS.odb \
-	  --touched $(TOP_SLEW)/touched.txt > $(TOP_SLEW)/trunk_shorts.log 2>&1 || { tail -5 $(TOP_SLEW)/trunk_shorts.log; exit 1; }
-	if [ -s $(TOP_SLEW)/touched.txt ]; then \
-	  $(OPENROAD) -python -no_splash -exit flow/ecrx_top/eco_route.py --odb $(TOP_SLEW)/slew_SS.odb \
-	    --touched $(TOP_SLEW)/touched.txt --out $(TOP_SLEW)/routed.odb --report $(TOP_SLEW)/route_drc.rpt \
-	    --threads $(TOP_ECO_CORES) > $(TOP_SLEW)/route.log 2>&1 || { tail -5 $(TOP_SLEW)/route.log; exit 1; }; \
-	else \
-	  echo "eco_slew: no net to route" > $(TOP_SLEW)/route.log; cp $(TOP_SLEW)/slew_SS.odb $(TOP_SLEW)/routed.odb; \
-	fi
-	$(TOP_SLEW_RUN) ECO_IN=$(TOP_SLEW)/routed.odb ECO_OUT=$(TOP_FINAL)/6_final.odb \
-	  $(OPENROAD) -no_splash -exit flow/ecrx_top/eco_finish.tcl > $(TOP_SLEW)/finish.log 2>&1
+	$(call slew_round,slew_SS,flow/ecrx_top/flow.sdc,slew,$(TOP_REPAIRED)/6_final.odb,$(TOP_REPAIRED)/6_final.spef,$(TOP_SLEW)/slew_final.odb)
+	$(call eco_extract,$(TOP_SLEW)/slew_final.odb,$(TOP_SLEW)/slew_final.spef)
+	$(call slew_round,setup_SS,constraints/ecrx_top_func.sdc,setup,$(TOP_SLEW)/slew_final.odb,$(TOP_SLEW)/slew_final.spef,$(TOP_FINAL)/6_final.odb)
+	cat $(TOP_SLEW)/slew_SS_touched.txt $(TOP_SLEW)/setup_SS_touched.txt > $(TOP_SLEW)/touched.txt
 	$(call eco_extract,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef)
 	$(TOP_ORFS) FLOW_VARIANT=eco_slew NUM_CORES=$(TOP_ECO_CORES) ADDITIONAL_GDS=$(abspath $(TOP_VIEWS))/ecrx_port.gds do-gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report REPORT=eco_slew \
