@@ -432,9 +432,13 @@ cluster's centre) of one. On the routed partition the farthest register lies
 24.1 um from its cluster (``port-signoff7``). ``runs/ecrx_port/spares.csv``
 gives each of its clusters' centre, the clock of its flops and the count of
 registers nearest to it, as ``make spare_coverage`` wrote it. A cluster of
-the partition stands at the same place in all six copies. The top's list
-comes from ``make top-spare-coverage`` on the routed top, which has not run
-yet.
+the partition stands at the same place in all six copies. On the routed and
+repaired top the farthest of its 7,472 registers lies 24.3 um from its
+cluster, and its 42 clusters take 73.5 um2, 0.98% of its 7,511 um2 of
+standard cells (``top-checks4``); ``runs/ecrx_top/spares.csv`` is its list,
+written by ``make top-spare-coverage``. At the top, 34 clusters cover the
+registers and 8 are shared by region: 6 in the decoder, 1 by the APB
+registers and 1 by the error counters.
 
 The spare flops hang on the clock tree behind its free leaf buffers, on the
 clock of the nearest register, so a change that uses one adds no sink to the
@@ -557,9 +561,14 @@ Hold at FF                                 +3.1 ps in flat timing, +6.3 ps in th
                                            (``top-checks3``, ``port-signoff5``): met, with
                                            little margin
 Clock transition at SS                     over 60 ps on release 1.1 at both levels
-                                           (``clockslew1``); met by main's partition
-                                           (44.0 ps), not by the trial top (87.3 ps on 4
-                                           pins, ``top-exp1``)
+                                           (``clockslew1``); met by main at both levels
+                                           (44.0 ps, ``port-signoff7``; 58.4 ps,
+                                           ``top-checks4``)
+Flat timing of main's top                  func SS -11.9 ps over 9 endpoints at the
+                                           ports ``isp5_data[4]``, ``[5]`` and
+                                           ``isp2_ready`` of ``u_port2``, which sign-off
+                                           passes by the partition's view
+                                           (``top-checks4``); not repaired
 Keep-out in the top's abstract             release 1.1 blocks it with the rest of the
                                            outline; main cuts it out (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)

@@ -293,6 +293,15 @@ spine's branch buffers. The partition's free leaves now take 24 flops at
 most, which the halving of the leaf groups turns into about 15, and gates on
 more than 8 flops are ``ICGx5``. That partition reads 44.0 ps at SS.
 
+At the top, the spine's arms drive two branch buffers at most, and the
+register tree's trunk buffers are ``BUFx16f``: level 0 takes at most 8 taps
+and clock gates within 120 um of half perimeter, and every level above it
+pairs the buffers below, so that no trunk net reaches much farther than
+about 66 um from its buffer. A trial with level-2 buffers on four loads
+over 108 um read 87.3 ps at their loads (``top-exp1``). Gates on three or
+more leaf buffers are ``ICGx5``. The top as finished reads 53.7 ps at SS
+(``top-tree2``).
+
 Partitions route signals on M1 to M6 and carry their grid on M1, M2, M5 and
 M6, with M6 straps as their supply pins. The top routes signals on M1 to M7
 and adds M7 straps down to the partitions' M6, and M8 and M9 straps, with M9

@@ -159,13 +159,160 @@ over 60 ps at SS are the inputs of the level-1 trunk buffers and one tap::
 They sit on the nets of the two level-2 trunk buffers, four loads each,
 which need a stage more or a shorter reach.
 
-3. State
+``top-exp1``'s repair, started again, ended after 3,030 s. Before it the
+extracted top read -58.2 ps of setup at SS and -4.2 ps of hold at FF; it
+added 569 cells for FF hold, 35 at SS and 89 in shift, and its report read
++1.8 ps at SS and +10.0 ps of hold at FF. Its slew pass and sign-off were
+not run, since the tree changed again.
+
+3. The top's trunk in pairs
+===========================
+
+The level-2 buffers of ``top-exp1`` stood at the centre of four level-1
+buffers spread over 170 um and reached them over up to 108 um of wire; the
+buffer ``clk_trunk_0_29`` took the two taps east of the decoder, 117 um
+apart, and the flow's repair put a buffer on its long branch. A reach of
+79 um (``clk_trunk_1_7``) stayed under 60 ps. The clock tree script now
+pairs the buffers above level 0 and halves a level-0 group while the half
+perimeter of its loads exceeds 120 um (``a0d6dae``). On ``top-exp1``'s
+placement that keeps every trunk net within about 66 um of its buffer, a
+figure from a script that repeats the grouping on the placed tap and gate
+positions and was not committed. The global route's estimate of clock
+transition did not show the trunk inputs on ``top-exp1`` (its ten pins over
+60 ps were leaf pins, which met the limit once routed), so the tree was
+judged on the routed top.
+
+The top was built again from its clock tree in the main build folder on
+``port-slew1`` (``top-tree2``). The tree printed::
+
+    clock_tree: 32 trunk buffers at level 0
+    clock_tree: 16 trunk buffers at level 1
+    clock_tree: 8 trunk buffers at level 2
+    clock_tree: 4 trunk buffers at level 3
+    clock_tree: 2 trunk buffers at level 4
+    clock_tree: 1 delay stages, registers minus partitions' flops 20.5 ps slow, 7.1 ps fast
+
+The two extra levels took the place of one of ``top-exp1``'s two delay
+stages. On the finished top, before its repair, the clock transition check
+printed::
+
+    clock_slew: PASS, 9476 clock pins at 60 ps or less
+
+and at a limit of 45 ps its worst pin was 53.7 ps, a syndrome
+accumulator's clock pin on a leaf; the trunk inputs no longer lead.
+
+============================  ======================  ======================
+Stage                         ``top-exp1``            ``top-tree2``
+============================  ======================  ======================
+Clock tree, setup and hold    -46.9 ps, +12.6 ps;     -32.6 ps, +13.0 ps;
+                              FF hold -17.7 ps        FF hold -10.5 ps
+Global route, setup, hold     -42.7 ps, +20.0 ps;     -33.3 ps, +28.9 ps;
+                              FF hold +11.9 ps        FF hold +11.7 ps
+Finished, setup and hold      +1.8 ps, +11.1 ps;      +7.4 ps, +23.2 ps;
+                              FF hold +3.9 ps         FF hold +6.9 ps
+Finished cells, area          52,959, 7,439.3 um2     53,318, 7,470.6 um2
+Clock pins over 60 ps at SS   4 of 9,440, worst       0 of 9,476, worst
+                              87.3 ps                 53.7 ps
+Stage time, tree to finish    -                       346 + 1,950 + 1,427
+                                                      + 507 s
+============================  ======================  ======================
+
+The repair (``top-eco``, 3,447 s the first time) read the extracted top at
+-52.6 ps of setup at SS under the flow's constraints, whose ISP ready
+budget is 60 ps tighter than the specification's, and -2.6 ps of hold at
+FF. It added 461 cells for FF hold, 32 at SS and 56 in shift, resized 7,
+and routed 1,119 nets in two attempts with no other net changed. Its report
+read +7.1 ps at SS and +9.9 ps of hold at FF, with two slew misses (129.3
+and 123.0 ps at ``wire18927/A`` and ``wire18926/A``). The slew pass
+repaired them with four buffers, and the sign-off command's timing then
+failed (``top-slack1``, ``--only slack,clocks``)::
+
+    fail output_setup/func/SS: -0.000843 ns (at least 0), u_port5/isp_data[4] to isp5_data[4]; 2 of 256 endpoints miss, by 0.001361 ns in all
+
+Two ``BUFx2`` of the slew pass, in series on that output's 129 ps net,
+had taken it from +30.4 to -0.8 ps. The slew pass had timed them on
+unrouted nets, and read +7.1 ps. The stage now runs two rounds
+(``72de8ba``): the slew repair, routed, finished and extracted, and then a
+setup repair in the func mode at SS, against the specification's
+constraints, on paths under 5 ps of slack. On the routed top the second
+round printed::
+
+    eco setup_SS before: setup -0.8 ps, hold 25.3 ps, hold tns 0.0 ps, slew misses 0
+    eco setup_SS: 2 cells resized in place
+    eco setup_SS: 0 new cells, 4 nets to route again
+
+Both cells changed their threshold voltage only, and the top's report
+then read +6.8 ps at SS. Since ``eco.tcl`` changed, the repair ran again
+(3,875 s) and gave the same cells and routes; the slew stage took 960 s.
+The results were checked as given in section 4.
+
+4. Sign-off and checks of the repaired top
+==========================================
+
+The sign-off command ran on the repaired top with ``--record``
+(``top-record1``)::
+
+    SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 31 min 25 s. Its figures: setup +6.8 ps at SS, hold +25.3 ps at
+SS and +9.9 ps at FF, shift setup +2.96 ns, clock slew at typical 39.5 ps,
+clock skew 77.5 ps, port skew 23.1 ps, static drop 0.64%, 184.0 mW, 53,871
+cells and 7,511.1 um2, 0 judged DRC markers (410,602 stock), LVS clean.
+Release 1.1's top (``top-signoff9``) read +28.9 ps, +18.7 and +10.1 ps,
+48.6 ps of clock slew, 180.2 mW and 53,433 cells. The spares cost the top
+73.5 um2. The three worst setup endpoints at SS are the outputs
+``isp5_data[5]`` (+6.8 ps) and ``isp5_data[4]`` and the input ``isp2_ready``
+into ``u_port2``; no spare cell lies on their paths in the report.
+
+The top checks ran on it (``top-checks4``). Each passed but flat timing:
+
+=============================  =============================================
+Check                          Result
+=============================  =============================================
+``top-clock-slew``             PASS, 9,476 clock pins at 60 ps or less;
+                               worst 58.4 ps at ``wire19208/A``
+``top-spare-coverage``         PASS, farthest register 24.3 um from its
+                               cluster; 42 clusters, 73.5 um2, 0.98%
+``top-eco-wires``              PASS
+``check_top_floorplan``        all targets met
+``slvt``                       partition 18.5%, top 27.4%
+``top-clock-trunk``            4.25% of trunk wire below M6; skew 317.5 ps
+                               at SS, 195.2 ps at FF
+``reset_sim``                  PASS, 33 control outputs known after reset
+``scan_flush_top``             PASS, 29 chains of 36,436 scan flops
+``flat_timing``                FAIL, func SS -11.9 ps over 9 endpoints
+=============================  =============================================
+
+The worst clock pin at SS moved from 52.0 to 58.4 ps at ``wire19208/A``,
+a repair buffer of the flow on the spine's net towards the east arm,
+between the finished top and the repaired one, which leaves 1.6 ps. The
+cause was not looked for.
+
+Flat timing, both netlists with each partition's SPEF once per instance,
+printed::
+
+    Run         Setup WNS  Setup TNS  Hold WNS  Crossing S  Crossing H  Return S  Return H
+    func SS         -11.9      -61.4      25.3        75.3        54.3     179.7     163.4
+    func FF         186.4        0.0       7.7       464.2        13.2     525.8      68.6
+    FAIL  func SS: violation setup -11.9 ps  u_port5/u_port_io/isp_data[5]$_SDFF_PN0_/QN -> isp5_data[5]
+    FAIL  func SS: violation setup -10.4 ps  isp2_ready -> u_port2/u_port_io/u_skid_gate/u_icg/ENA
+
+The nine endpoints are the outputs ``isp5_data[4]`` and ``[5]`` from
+``u_port5`` and the input ``isp2_ready`` into the enables of seven clock
+gates of ``u_port2``. The sign-off command, which times each partition by
+its view, passed them: its worst setup slack at SS is given above, on
+``isp5_data[4]``. Release 1.1 read +12.9 ps flat. The cause was not
+traced. Two leads, neither checked: the ports' budgets count from the
+registers' mean arrival, which the new tree moved against the partitions'
+pins; and no repair stage after the clock tree repairs setup under the
+flow's ISP ready budget, 60 ps tighter than the specification's, which the
+repair read at -52.6 ps before it ran. Flat timing fails ``make signoff``.
+
+5. State
 ========
 
-Release 1.2 is not closed. The partition with its spares passes the
-sign-off command and every partition check. The top has not been routed to
-sign-off with its spares. Its clock transition at SS stands in
-``signoff/pending`` with its figures, and ``make signoff`` fails on it.
-Not run: the top's repair and slew pass with the spares, the top's
-sign-off, the top checks, ``make handoff`` on the new databases,
-``make signoff-record``, and the release run.
+Release 1.2 is not closed. Both levels pass the sign-off command on main's
+databases, and ``runs/signoff.csv`` holds both levels' figures from those
+runs. Every project check passes but flat timing of the top. Not run: a
+repair of the nine flat timing endpoints, ``make handoff`` on the new
+databases, and the release run.

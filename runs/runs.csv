@@ -108,3 +108,9 @@ port-slew1,ecrx_port,views,,,,,,3799.2,"partition rebuilt from the clock tree wi
 port-signoff7,ecrx_port,signoff,38.0,0.0,7.7,,0,3799.2,"sign-off of port-slew1 with the bench of the working tree at the time: SIGNOFF PASS ecrx_port: 29 passed; hold +26.4 SS, +7.7 FF; clock slew TT 30.3 ps; skew 36.4 ps; 28.99 mW; 25,745 cells; drop 0.82%; trunk 2.98% below M5; check_floorplan met (52.4%); scan flush 4 chains of 4,828; spare_coverage PASS, farthest 24.1 um; clock_slew PASS, worst 44.0 ps at SS"
 top-spares1,ecrx_top,grt,-0.0,-0.0,10.7,,,,"top on port-slew1 with 42 spare clusters (34 covering, 8 by region) and release 1.1's tree: clock tree SS -7.9, FF hold -17.6 ps; global route SS -0.0, hold +14.3 SS and +10.7 FF; detailed route killed by the kernel at 24.6 GB beside top-exp1's"
 top-exp1,ecrx_top,finish,1.8,0.0,3.9,,,7439.3,"top on port-slew1 with the tree of 55a2d14: clock tree SS -46.9 ps; global route SS -42.7 ps (isp2_ready into u_port2); route 1,415 s; finished SS +1.8, hold +11.1 SS and +3.9 FF, 52,959 cells; clock_slew at SS 4 of 9440 pins over 60 ps, worst 87.3 ps at clk_trunk_1_3/A; repair stopped in its route on a marker against VSS"
+port-record1,ecrx_port,signoff,38.0,0.0,7.7,,0,3799.2,"signoff run signoff/ecrx_port.toml -j 8 --record on port-slew1 with the bench as committed (8a7e527), 8 min 47 s: SIGNOFF PASS ecrx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; runs/signoff.csv rewritten for the partition"
+top-tree2,ecrx_top,finish,7.4,0.0,6.9,,,7470.6,"top on port-slew1 in the main build with the trunk in pairs above level 0 and level-0 groups within 120 um (a0d6dae): 32, 16, 8, 4 and 2 trunk buffers, 1 delay stage; clock tree 346 s, SS -32.6 ps, FF hold -10.5 ps; global route 1,950 s, SS -33.3 ps, FF hold +11.7 ps; route 1,427 s; finish 507 s, SS +7.4 ps, hold +23.2 SS and +6.9 FF, 53,318 cells; clock_slew at SS PASS on 9,476 pins, worst 53.7 ps"
+top-slack1,ecrx_top,signoff,-0.8,-1.4,,,,,"signoff run --only slack,clocks on top-tree2 after its repair and one-round slew pass: output_setup func SS -0.843 ps at isp5_data[4] from u_port5, 2 of 256 endpoints, behind two BUFx2 of the slew pass; clocks passed"
+top-tree2-eco,ecrx_top,eco,6.8,0.0,9.9,,,7511.1,"top-tree2 repaired (3,875 s: 461 cells for FF hold, 32 at SS, 56 in shift, 1,119 nets routed, no other net changed) and slew stage in two rounds (72de8ba, 960 s): slew round 4 buffers and 2 resized, setup round 2 Vt swaps; SS +6.8 ps, hold +25.3 SS and +9.9 FF, 53,871 cells"
+top-record1,ecrx_top,signoff,6.8,0.0,9.9,,0,7511.1,"signoff run signoff/ecrx_top.toml -j 12 --record on top-tree2-eco, 31 min 25 s: SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; hold +25.3 SS, +9.9 FF; shift setup +2.96 ns; clock slew TT 39.5 ps; skew 77.5 ps, port skew 23.1 ps; drop 0.64%; 184.0 mW; 53,871 cells; 0 judged DRC markers (410,602 stock); LVS clean; runs/signoff.csv rewritten for the top"
+top-checks4,ecrx_top,checks,-11.9,-61.4,7.7,,,,"top checks on top-tree2-eco: clock_slew at SS PASS, worst 58.4 ps at wire19208/A; spare_coverage PASS, farthest 24.3 um, 42 clusters 73.5 um2 (0.98%); wire comparison PASS; check_top_floorplan met; SLVT 18.5% and 27.4%; trunk 4.25% below M6, skew 317.5 ps SS and 195.2 ps FF; reset_sim 33 known; scan flush 29 chains of 36,436; flat timing FAIL: func SS -11.9 ps over 9 endpoints (isp5_data[4], [5] from u_port5; isp2_ready into 7 clock gates of u_port2), func FF hold +7.7, shift SS +2591.3"
