@@ -300,11 +300,14 @@ printed::
 The nine endpoints are the outputs ``isp5_data[4]`` and ``[5]`` from
 ``u_port5`` and the input ``isp2_ready`` into the enables of seven clock
 gates of ``u_port2``. The sign-off command, which times each partition by
-its view, passed them: its worst setup slack at SS is given above, on
-``isp5_data[4]``. Release 1.1 read +12.9 ps flat. The cause was not
-traced. Two leads, neither checked: the ports' budgets count from the
-registers' mean arrival, which the new tree moved against the partitions'
-pins; and no repair stage after the clock tree repairs setup under the
+its view, passed them: its worst setup slack at SS is +6.8 ps, at ``isp5_data[5]``.
+Release 1.1 read +12.9 ps flat. On ``isp5_data[5]`` the two reports
+differ at the partition's pin: sign-off, by the view, reaches
+``u_port5/isp_data[5]`` at 553.8 ps, and flat timing reaches the
+partition's output buffer ``u_port5/output201/Y`` at 584.0 ps, 30.2 ps
+later; the required times differ by 11.8 ps. Why the view's clock to
+output is shorter than the flat path was not traced. A second lead, not
+checked: no repair stage after the clock tree repairs setup under the
 flow's ISP ready budget, 60 ps tighter than the specification's, which the
 repair read at -52.6 ps before it ran. Flat timing fails ``make signoff``.
 
