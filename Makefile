@@ -228,6 +228,34 @@ port-views-steps:
 	cp $(PORT_RESULTS)/6_final.v $(PORT_VIEWS)/ecrx_port.v
 	cp $(PORT_RESULTS)/6_final.spef $(PORT_VIEWS)/ecrx_port.spef
 
+# The top derates the views' arcs, since write_timing_model leaves the
+# derates out (constraints/ecrx_top_func.sdc). This shows that on a small
+# case: its models written without and with the derates must be equal. The
+# failing case is the derated model with its numbers scaled by the late cell
+# derate, as a view carrying the derates would read.
+VIEW_DERATE_BUILD = $(BUILD)/view_derate
+VIEW_DERATE_LOGS = --plain-log $(VIEW_DERATE_BUILD)/plain.log --derated-log $(VIEW_DERATE_BUILD)/derated.log
+VIEW_DERATE = VIEW_DERATE_LIBS="$(TECH_LIB_SS)" sta -no_splash -exit scripts/view_derate.tcl
+
+.PHONY: test_view_derate
+test_view_derate: tech
+	@rm -rf $(VIEW_DERATE_BUILD) && mkdir -p $(VIEW_DERATE_BUILD)
+	@VIEW_DERATE_APPLY=0 VIEW_DERATE_OUT=$(VIEW_DERATE_BUILD)/plain.lib $(VIEW_DERATE) > $(VIEW_DERATE_BUILD)/plain.log 2>&1 \
+	  || { tail -5 $(VIEW_DERATE_BUILD)/plain.log; exit 1; }
+	@VIEW_DERATE_APPLY=1 VIEW_DERATE_OUT=$(VIEW_DERATE_BUILD)/derated.lib $(VIEW_DERATE) > $(VIEW_DERATE_BUILD)/derated.log 2>&1 \
+	  || { tail -5 $(VIEW_DERATE_BUILD)/derated.log; exit 1; }
+	@$(PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); \
+	  print(re.sub(r"values\((.*)\)", lambda m: "values(" + re.sub(r"-?\d+\.\d+", lambda n: "%.5f" % (float(n.group()) * 1.092), m.group(1)) + ")", t), end="")' \
+	  $(VIEW_DERATE_BUILD)/derated.lib > $(VIEW_DERATE_BUILD)/scaled.lib
+	@if $(PYTHON) scripts/view_derate.py $(VIEW_DERATE_LOGS) --plain $(VIEW_DERATE_BUILD)/plain.lib --derated $(VIEW_DERATE_BUILD)/scaled.lib \
+	    > $(VIEW_DERATE_BUILD)/scaled.txt 2>&1; then \
+	  echo "test_view_derate: a model scaled by the derate passed"; exit 1; \
+	fi
+	@grep -q "derated model differs" $(VIEW_DERATE_BUILD)/scaled.txt \
+	  || { cat $(VIEW_DERATE_BUILD)/scaled.txt; echo "test_view_derate: the scaled model failed for another reason"; exit 1; }
+	@$(PYTHON) scripts/view_derate.py $(VIEW_DERATE_LOGS) --plain $(VIEW_DERATE_BUILD)/plain.lib --derated $(VIEW_DERATE_BUILD)/derated.lib
+	@echo "test_view_derate: the scaled model rejected, the written models equal"
+
 # ==============================================================================
 # Clock trunk, feed points and picture
 # ==============================================================================
@@ -459,14 +487,14 @@ ci-model:
 
 # Unit tests of the partition, the decoder, the top's control and its
 # integration, the four-state reset simulation, and the failing cases of the
-# scan flush, the reset simulation, the directed tests, the wire comparison
-# and the abstract's keep-out check
+# scan flush, the reset simulation, the directed tests, the wire comparison,
+# the abstract's keep-out check and the views' derate case
 ci-units:
 	bash tests/unit/port/run.sh
 	$(MAKE) --no-print-directory -C tests/unit/decoder all
 	$(MAKE) --no-print-directory -C tests/unit/top all integ
 	$(MAKE) --no-print-directory reset_sim test_reset_sim test_scan_flush test_directed test_wire_digest \
-	  test_check_abstract_keepout
+	  test_check_abstract_keepout test_view_derate
 
 # Specification lock, design description, testbench, mutants and coverage
 ci-bench:

@@ -38,14 +38,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 source build/tech/derate.tcl
 
-# The partitions' timing views are written with these derates applied inside
-# them, so their arcs take none again here. Flat timing reads the partition's
-# netlist instead of its views, and its cells take the derates above.
-set port_views [get_lib_cells -quiet */ecrx_port]
-if {[llength $port_views]} {
-  set_timing_derate -cell_delay -late  1.0 $port_views
-  set_timing_derate -cell_delay -early 1.0 $port_views
-}
+# The partitions' timing views carry no derate: write_timing_model leaves
+# set_timing_derate out of every arc it writes (a flop and two buffers, with
+# and without the derates, gave equal models; tests/cases/view_derate). Their
+# delay arcs, the clock to output among them, take the derates above like
+# every cell of the top. Their setup and hold values at the partition's
+# inputs are timing checks and take none; flat timing, which reads the
+# partition's netlist with its cells derated, times those paths in full.
 
 # ==============================================================================
 # Drivers and loads

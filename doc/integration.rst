@@ -453,11 +453,17 @@ disconnect a pin of a dont_touch cell or net.
 The views assume the technology set-up of the *Kunzum-ECRX design plan*,
 section 9: OCV and aging derates on every cell and net, a wider derate on
 the SRAM, whose only view is typical, and transition limits of 60 ps on
-clocks and 110 ps on data. The partition's Liberty views are written with
-the partition's derates applied, and the top's constraints set a derate of
-1.0 on the partition instances, so each arc is derated once. T-SO was timed
-so. Flat timing reads the partition's netlist, whose cells take the top's
-derates.
+clocks and 110 ps on data. The Liberty views of both levels carry
+no derate: ``write_timing_model`` leaves ``set_timing_derate`` out of every
+arc (``make test_view_derate``). Apply the hand-off's ``tech/derate.tcl`` to
+the views as to every other cell, as the top's own constraints do for the
+partition. The views' setup and hold values at the inputs are timing checks
+and take no derate; they are optimistic by the derates' share of the paths
+inside the level, which only flat timing with the level's netlist and SPEF
+shows. Release 1.1's top constraints set a derate of 1.0 on the partition
+instances, on the belief that the views were derated, and its sign-off was
+optimistic by about 28 ps at ``isp5_data[5]``. Flat timing reads the
+partition's netlist, whose cells take the top's derates.
 
 Each Liberty view models ``func`` at one corner, with the tree's own
 latency and no source latency. Its setup and hold values are scalars, taken
@@ -492,13 +498,14 @@ Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
 
 Every figure equals sign-off's. The run before (``handoff3``) had failed
 the top's setup by 16.5 ps at func SS and 9.0 ps at FF, for two causes.
-The top's mode constraints set a derate of 1.0 on the partition views'
-arcs, which carry their derates inside them, and ``write_sdc`` leaves out
-a derate of exactly 1.0, so the handed-over file derated those arcs again;
-and the files fixed the reference register chosen at SS, while sign-off
-chooses the register nearest the mean arrival at each corner. The
-handed-over constraints now carry the derate lines (this section) and are
-written for each corner.
+The top's mode constraints then set a derate of 1.0 on the partition
+views' arcs, and ``write_sdc`` leaves out a derate of exactly 1.0, so the
+handed-over file derated those arcs; and the files fixed the reference
+register chosen at SS, while sign-off chooses the register nearest the mean
+arrival at each corner. The handed-over constraints were then given the
+1.0 lines and written for each corner. Release 1.2 derates the views' arcs
+in the mode constraints themselves, so the written derate lines apply to
+them in both sessions and no line is added.
 
 11. Estimates
 =============

@@ -373,11 +373,22 @@ case. The derates and the transition limits that follow are set up by
 ``make tech`` and listed in section 9. At most 32% of the cells at each level
 are SLVT.
 
-The derates are applied once to each arc, where the arc is timed. The
-partition's timing views are written with its own derates applied, because
-only the partition can derate its internal clock and data paths apart. The
-top's constraints derate every cell and net of the top and set a factor of
-1.0 on the partition instances.
+The derates are applied once to each arc, where the arc is timed. The plan
+was to write the partition's timing views with its own derates applied,
+since only the partition can derate its internal clock and data paths
+apart. ``write_timing_model`` applies none: a flop behind two clock buffers
+gives the same model with and without the derates (``make
+test_view_derate``), so the views carry no derate. The top's constraints
+therefore derate every cell and net of the top and the partition views'
+delay arcs, the clock to output among them, with the same factors. A view's
+setup and hold values at the partition's inputs are timing checks and take
+no derate, so they are optimistic by the derates' share of the internal
+data and clock paths; the flow times the ISP ready inputs 60 ps early for
+that, and flat timing, which reads the partition's netlist with its cells
+derated, times every path across the partition's edge in full. Release 1.1
+and the release 1.2 work before this change set a factor of 1.0 on the
+partition instances, on the belief that the views were derated, and were
+optimistic by about 28 ps at the output ``isp5_data[5]``.
 
 A timing view gives each input one setup and one hold value, taken at one
 input transition. The partition's slow view is written at 60 ps on every

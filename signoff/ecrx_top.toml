@@ -37,10 +37,6 @@ gds  = "build/ecrx_port/views/ecrx_port.gds"
 lib  = { slow = "build/ecrx_port/views/ecrx_port_SS.lib", typical = "build/ecrx_port/views/ecrx_port_TT.lib", fast = "build/ecrx_port/views/ecrx_port_FF.lib" }
 report = "build/signoff/ecrx_port_full/report.json"
 
-# The partitions' views carry their own runs' derates
-[timing]
-depth_derates = "each partition's Liberty views were written with the 5% OCV and aging derates of its own run applied, so the top sets 1.0 on the partition instances and each arc is derated once"
-
 # Port budgets beyond the specification's: every other port in func, and every
 # port in shift, at 60% of the period outside. Drivers and loads are
 # those that the SDC states for every port.

@@ -110,7 +110,8 @@ foreach step $::env(ECO_STEPS) {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
     }
     setup {
-      # Run on a routed and extracted database, after the slew round
+      # On routed and extracted parasitics: the flow's in the func_SS pass, the
+      # slew round's in eco_slew
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     }
     default {

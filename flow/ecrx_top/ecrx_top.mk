@@ -242,7 +242,7 @@ top-report:
 # ==============================================================================
 
 # Repair of the finished top, one mode and corner a session: slew, the
-# unbuffered scan input and hold at SS in func, hold in shift at SS and FF,
+# unbuffered scan input, setup and hold at SS in func, hold in shift at SS and FF,
 # and hold at FF in func. Only the nets whose pins changed or moved lose their
 # wires. eco_route.py then routes those nets with every other net held as
 # special wires, and eco_finish.tcl fills the rows. The result is the flow
@@ -251,6 +251,12 @@ TOP_ECO             = $(TOP_BUILD)/eco
 TOP_REPAIRED        = $(TOP_BUILD)/results/asap7/ecrx_top/eco
 TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_SLEW_MARGIN = 20
+# Setup at SS in func is repaired against the flow's constraints, whose ISP
+# budgets are tighter than the specification's (flow/ecrx_top/flow.sdc). No
+# stage after the clock tree had repaired them: on top-tree2 the repair read
+# -52.6 ps on the ISP ready inputs under them before it ran, and flat timing
+# later missed isp2_ready by 10.4 ps, which the flow's 60 ps are there to cover.
+TOP_ECO_SETUP_MARGIN = 0
 TOP_ECO_CORES       = 8
 TOP_ECO_FILL        = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
                         DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
@@ -258,12 +264,12 @@ TOP_ECO_LIBS_SS     = $(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib
 TOP_ECO_LIBS_FF     = $(TECH_LIB_FF) $(TOP_VIEWS)/ecrx_port_FF.lib
 TOP_ECO_RUN         = ECO_DIR=$(TOP_ECO) ECO_TOUCHED=$(TOP_ECO)/touched.txt \
                       ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-                      ECO_DONT_USE="$(PORT_DONT_USE)" ECO_LAYER_RC=flow/ecrx_top/layer_rc.tcl \
+                      ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_DONT_USE="$(PORT_DONT_USE)" ECO_LAYER_RC=flow/ecrx_top/layer_rc.tcl \
                       PLATFORM_DIR=$(KIT) RCX_RULES=$(KIT)/rcx_patterns.rules FILL_CELLS="$(TOP_ECO_FILL)" \
                       ECO_DEF=$(TOP_REPAIRED)/6_final.def ECO_VERILOG=$(TOP_REPAIRED)/6_final.v
 
 # pass name, corner, constraints, steps, input
-TOP_ECO_PASSES = func_SS:SS:flow/ecrx_top/flow.sdc:slew+ports+hold:$(TOP_RESULTS)/6_final.odb \
+TOP_ECO_PASSES = func_SS:SS:flow/ecrx_top/flow.sdc:slew+ports+setup+hold:$(TOP_RESULTS)/6_final.odb \
                  shift_SS:SS:flow/ecrx_top/flow_shift.sdc:hold:$(TOP_ECO)/func_SS.odb \
                  shift_FF:FF:flow/ecrx_top/flow_shift.sdc:hold:$(TOP_ECO)/shift_SS.odb \
                  func_FF:FF:flow/ecrx_top/flow.sdc:hold:$(TOP_ECO)/shift_FF.odb

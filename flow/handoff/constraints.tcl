@@ -23,16 +23,6 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
 
-# The partitions' timing views carry the derates inside them, and the mode
-# sets a derate of 1.0 on their arcs. write_sdc leaves a derate of 1.0 out as
-# the default, so the written constraints would derate the views' arcs again
-# with the cells' factors (28 ps more at SS on the output isp5_data[5] of
-# top-eco-slew2). The lines are written out here.
-set port_views [get_lib_cells -quiet */ecrx_port]
-if {[llength $port_views]} {
-  set stream [open $::env(HANDOFF_SDC) a]
-  puts $stream "# The partitions' timing views carry their derates: none is applied again"
-  puts $stream "set_timing_derate -cell_delay -late  1.0 \[get_lib_cells */ecrx_port\]"
-  puts $stream "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells */ecrx_port\]"
-  close $stream
-}
+# The partitions' timing views carry no derate (write_timing_model leaves it
+# out), and the mode derates their arcs like every other cell, so the derate
+# lines that write_sdc writes apply to them as they do in sign-off
