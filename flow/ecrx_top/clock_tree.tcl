@@ -299,10 +299,16 @@ foreach pin $partitions {
   }
 }
 # An arm drives two branches at most. One arm on three branches, 300 um of
-# M6 and M7, gave 82 ps at the branches' inputs at SS.
+# M6 and M7, gave 82 ps at the branches' inputs at SS. Both sides pair their
+# branches from the channel outwards, so that the two partitions beside the
+# channel hang on arms alike. The west side was once paired from its far end,
+# which left u_port2 an arm of its own beside the spine: its clock pin came
+# 62 ps before u_port3's at SS (116.6 against 178.8 ps, early), and its
+# isp2_ready input was the top's worst path, -8.5 ps in flat timing on the
+# finished top.
 set arms {}
-foreach {name branches} [list west $west east $east] {
-  set branches [lsort -integer -index 1 $branches]
+foreach {name branches order} [list west $west -decreasing east $east -increasing] {
+  set branches [lsort -integer $order -index 1 $branches]
   set index 0
   for {set first 0} {$first < [llength $branches]} {incr first 2} {
     set pair [lrange $branches $first [expr {$first + 1}]]

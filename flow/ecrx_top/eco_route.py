@@ -40,6 +40,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import sys
 from pathlib import Path
@@ -273,6 +274,63 @@ class Files:
         return self.out.with_name(f"{self.out.stem}{tail}{suffix}")
 
 
+# ==============================================================================
+# Pins without access
+# ==============================================================================
+
+# The router can stop with DRT-1231, a pin without an access point, on a net
+# that it was not asked to route: on top-derate1 the second attempt stopped
+# so at the scan enable pin of a flop in u_err_counters. The net of each
+# such pin loses its wires and the attempt runs again in a new session, with
+# that net routed too. The router prints the pins to the route's log, which
+# this session's standard output is, and not to the error it returns.
+ACCESS_ERROR = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
+
+
+def route_again_for_access(args, files, block, again):
+    log = Path(os.readlink("/proc/self/fd/1"))
+    if not log.is_file():
+        sys.exit("eco_route: detailed_route failed: DRT-1231, and the route's output is no file to read the pins from")
+    sys.stdout.flush()
+    pins = set(ACCESS_ERROR.findall(log.read_text(errors="replace")))
+    if not pins:
+        sys.exit(f"eco_route: detailed_route failed: DRT-1231, and {log} names no pin")
+    nets = set()
+    for pin in sorted(pins):
+        iterm = block.findITerm(pin)
+        if iterm is None or iterm.getNet() is None:
+            sys.exit(f"eco_route: DRT-1231 names {pin}, which is no connected pin of the database")
+        nets.add(iterm.getNet().getName())
+    # The log holds the attempts before this one too, whose pins' nets were
+    # routed again already
+    released_before = set()
+    for attempt in range(1, args.attempt + 1):
+        released_before |= read_names(files.named("access", attempt))
+    new = sorted(nets - released_before - again)
+    if not new:
+        sys.exit(f"eco_route: detailed_route failed: DRT-1231 again on the nets of {' '.join(sorted(pins))}, "
+                 "already routed again for it")
+    add_names(files.named("access", args.attempt), new)
+    add_names(args.touched, new)
+    if args.attempt > 1:
+        # The attempt reads the nets to route again from the check before it
+        add_names(files.named("again", args.attempt - 1), new)
+        odb_path = args.odb
+    else:
+        # The first attempt routes the touched nets without wires of its input
+        source = odb.dbDatabase.create()
+        odb.read_db(source, str(args.odb))
+        for name in new:
+            net = source.getChip().getBlock().findNet(name)
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        odb_path = files.named("access_input", args.attempt).with_suffix(".odb")
+        odb.write_db(source, str(odb_path))
+    print(f"eco_route: attempt {args.attempt} stopped with DRT-1231 on {' '.join(sorted(pins))}; "
+          f"routing it again with {' '.join(new)}")
+    exec_phase(args, "route", args.attempt, odb_path)
+
+
 def exec_phase(args, phase, attempt, odb_path):
     sys.stdout.flush()
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__,
@@ -367,7 +425,7 @@ def main():
         check(args, files)
         return
 
-    if args.attempt == 1:
+    if args.attempt == 1 and args.odb != files.named("access_input", 1).with_suffix(".odb"):
         for stale in args.out.parent.glob(f"{args.out.stem}_*"):
             stale.unlink()
     touched = read_names(args.touched)
@@ -442,7 +500,12 @@ def main():
     tcl(design, f"set_thread_count {args.threads}")
     tcl(design, f"set_routing_layers -signal {args.layers} -clock {args.layers}")
     args.report.unlink(missing_ok=True)
-    tcl(design, f"detailed_route -output_drc {args.report} -droute_end_iter {args.iterations} -verbose 1")
+    command = f"detailed_route -output_drc {args.report} -droute_end_iter {args.iterations} -verbose 1"
+    if design.evalTclString(f"catch {{{command}}} ::eco_result").strip() != "0":
+        result = design.evalTclString("set ::eco_result")
+        if "DRT-1231" in result:
+            route_again_for_access(args, files, block, again)
+        sys.exit(f"eco_route: detailed_route failed: {result}")
     if not args.report.is_file():
         sys.exit(f"eco_route: the router wrote no report {args.report}")
     violations = args.report.read_text().count("violation type")
