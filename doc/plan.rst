@@ -293,7 +293,12 @@ spine's branch buffers. The partition's free leaves now take 24 flops at
 most, which the halving of the leaf groups turns into about 15, and gates on
 more than 8 flops are ``ICGx5``. That partition reads 44.0 ps at SS.
 
-At the top, the spine's arms drive two branch buffers at most, and the
+At the top, the spine's arms drive two branch buffers at most, paired
+from the middle channel outwards on both sides, so that the two partitions
+beside the channel hang on arms alike (paired from the far end, the west
+side once left ``u_port2`` an arm of its own, clocked 62 ps before
+``u_port3``; run record *Release 1.2: spare cells and clock transition
+at SS*, section 5), and the
 register tree's trunk buffers are ``BUFx16f``: level 0 takes at most 8 taps
 and clock gates within 120 um of half perimeter, and every level above it
 pairs the buffers below, so that no trunk net reaches much farther than

@@ -311,11 +311,95 @@ checked: no repair stage after the clock tree repairs setup under the
 flow's ISP ready budget, 60 ps tighter than the specification's, which the
 repair read at -52.6 ps before it ran. Flat timing fails ``make signoff``.
 
-5. State
+5. Derates of the views and the west arms of the spine
+=====================================================
+
+The machine was new at this step: ``build/`` was empty, and both levels were
+built again from committed files at ``0d5eaec``. The partition came out
+equal to ``port-slew1``: its sign-off with ``--record`` (``port-record2``,
+``signoff run signoff/ecrx_port.toml --record -j 6``) printed ``SIGNOFF PASS
+ecrx_port: 28 passed`` and wrote ``runs/signoff.csv`` byte for byte as
+``port-record1`` had, and ``make clock_trunk check_floorplan scan_flush
+spare_coverage clock_slew`` passed (``port-checks2``; clock slew at SS, 5,855
+pins at 60 ps or less).
+
+The views carry no derate
+-------------------------
+
+The 30.2 ps by which flat timing reached ``u_port5/output201/Y`` after the
+view's ``u_port5/isp_data[5]`` (section 4) are the derates. The top's
+constraints set a derate of 1.0 on the partition views, on the ground that
+the views are written with the partition's derates applied.
+``write_timing_model`` applies none: a flop behind two clock buffers,
+driving an output through a buffer, gives the same model with and without
+``build/tech/derate.tcl`` while its own report moves from 135.472 to
+147.936 ps (``make test_view_derate``, whose failing case is the derated
+model scaled by 1.092). On the rebuilt partition, timed in a session of its
+own with the views' constraints, ``isp_data[5]`` is reached at 333.7 ps
+without the derates and at 363.7 ps with them, 30.0 ps apart, and the SS
+view's clock to output at 10 fF reads 332.7 ps. Release 1.1 and the work of
+sections 1 to 5 were timed so by the sign-off command at the top, which was
+therefore optimistic on every path through a partition view's delay arcs.
+
+The top's mode constraints now derate the views' arcs like every other cell
+(``0d5eaec``), the sign-off configuration no longer gives a reason for
+instance derates under 5%, since there are none, and the hand-off
+constraints no longer append derate lines of 1.0. A view's setup and hold
+values at the partition's inputs are timing checks, which take no derate,
+so they stay optimistic by the derates' share of the paths inside the
+partition; flat timing covers them. The repair of the routed top also
+repairs setup at SS under the flow's budgets now.
+
+The west arms of the spine
+--------------------------
+
+The top rebuilt with these changes (``top-derate1``) finished at +5.7 ps at
+SS by the views, its worst path the input ``isp2_ready`` into ``u_port2``,
+and every ISP output 23.7 ps or more (``isp5_data[5]`` +46.7 ps). Flat timing
+of the finished top, func at SS only, read -8.5 ps on ``isp2_ready`` into
+four clock gates of ``u_port2`` (``flat-derate1``), and the repair's setup
+step at SS changed no cell on it (-54.3 ps under the flow's budgets before
+and after). The cause is the clock: the early arrival at each partition's
+clock pin at SS was 193.3, 195.1, 116.6, 178.8, 179.0 and 203.3 ps for
+``u_port0`` to ``u_port5``. The spine pairs its branches into arms of two.
+The east side paired them from the channel outwards, ``u_port3`` with
+``u_port4``, behind two repair buffers on the long net from the spine; the
+west side paired them from its far end, ``u_port0`` with ``u_port1``, which
+left ``u_port2``, the partition beside the channel, an arm of its own with a
+short net. Its input ``isp2_ready`` was captured 62 ps before ``u_port3``'s
+and has been the top's worst path at every stage since release 1.1. The
+west side is now paired from the channel outwards as well (``top-arms1``).
+
+``top-arms1`` was built in a checkout of its own with that change, from
+synthesis, beside ``top-derate1``'s repair. At SS, under the flow's
+budgets, its clock tree read +4.5 ps and its global route +1.6 ps (1,663 s),
+against -32.6 and -42.0 ps; its detailed route took 1,196 s. Finished, it
+reads +19.3 ps at SS by the views, hold +23.6 ps at SS and +6.1 ps at FF,
+53,231 cells and 7,464.7 um2. Flat timing of the finished top, func at SS
+only, passed at +39.4 ps (``flat-arms1``).
+
+Pins without access in the repair route
+---------------------------------------
+
+``top-derate1``'s repair stopped in the second attempt of its route::
+
+    [ERROR DRT-1231] Pin u_err_counters/counts\[503\]$_SDFF_PN0_/SE does not have access point
+
+The pin's net, a scan enable leaf, was not among the nets to route. The
+repair route now reads such pins from its log, takes the wires off their
+nets, names them as touched and runs the attempt again in a new session.
+Replayed on ``top-derate1``'s first attempt, it released
+``scan_en_leaf_81_out`` and ran the attempt again; that run was stopped
+at 80% of an iteration to free memory for ``top-arms1``, so its end was not
+seen. ``top-arms1``'s repair met the same stop twice in its second attempt,
+on ``u_scheduler/port_request[3]`` (D) and ``cw_slot[25]`` (SI), and
+released one net each time.
+
+6. State
 ========
 
-Release 1.2 is not closed. Both levels pass the sign-off command on main's
-databases, and ``runs/signoff.csv`` holds both levels' figures from those
-runs. Every project check passes but flat timing of the top. Not run: a
-repair of the nine flat timing endpoints, ``make handoff`` on the new
-databases, and the release run.
+Release 1.2 is not closed. The figures of sections 2 to 4 (``top-record1``,
+``top-checks4``) were taken with the views' arcs underived, and are
+superseded. ``top-arms1``, with the derated views and the west arms paired
+from the channel, is being repaired; its sign-off, its checks, ``make
+signoff-record``, ``make handoff`` and the release run follow.

@@ -114,3 +114,9 @@ top-slack1,ecrx_top,signoff,-0.8,-1.4,,,,,"signoff run --only slack,clocks on to
 top-tree2-eco,ecrx_top,eco,6.8,0.0,9.9,,,7511.1,"top-tree2 repaired (3,875 s: 461 cells for FF hold, 32 at SS, 56 in shift, 1,119 nets routed, no other net changed) and slew stage in two rounds (72de8ba, 960 s): slew round 4 buffers and 2 resized, setup round 2 Vt swaps; SS +6.8 ps, hold +25.3 SS and +9.9 FF, 53,871 cells"
 top-record1,ecrx_top,signoff,6.8,0.0,9.9,,0,7511.1,"signoff run signoff/ecrx_top.toml -j 12 --record on top-tree2-eco, 31 min 25 s: SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; hold +25.3 SS, +9.9 FF; shift setup +2.96 ns; clock slew TT 39.5 ps; skew 77.5 ps, port skew 23.1 ps; drop 0.64%; 184.0 mW; 53,871 cells; 0 judged DRC markers (410,602 stock); LVS clean; runs/signoff.csv rewritten for the top"
 top-checks4,ecrx_top,checks,-11.9,-61.4,7.7,,,,"top checks on top-tree2-eco: clock_slew at SS PASS, worst 58.4 ps at wire19208/A; spare_coverage PASS, farthest 24.3 um, 42 clusters 73.5 um2 (0.98%); wire comparison PASS; check_top_floorplan met; SLVT 18.5% and 27.4%; trunk 4.25% below M6, skew 317.5 ps SS and 195.2 ps FF; reset_sim 33 known; scan flush 29 chains of 36,436; flat timing FAIL: func SS -11.9 ps over 9 endpoints (isp5_data[4], [5] from u_port5; isp2_ready into 7 clock gates of u_port2), func FF hold +7.7, shift SS +2591.3"
+port-record2,ecrx_port,signoff,38.0,0.0,7.7,,0,3799.2,"partition rebuilt from committed files at 0d5eaec on a new machine (build empty), 33 min to views; signoff run signoff/ecrx_port.toml --record -j 6: SIGNOFF PASS ecrx_port: 28 passed; runs/signoff.csv rewritten byte for byte as by port-record1"
+port-checks2,ecrx_port,checks,,,,,,,"make clock_trunk check_floorplan scan_flush spare_coverage clock_slew on the rebuilt partition: all pass; trunk 2.98% below M5; utilization 52.4% with 36.7 um2 of spares; clock slew at SS 5,855 pins at 60 ps or less"
+top-derate1,ecrx_top,finish,5.7,0.0,0.1,,,7471.1,"top at 0d5eaec, views' arcs derated at the top: clock tree SS -32.6 ps, global route SS -42.0 ps under the flow's budgets (u_port2/isp_ready, 1,994 s); route 1,424 s; finished SS +5.7 ps at u_port2/isp_ready, isp5_data[5] +46.7 ps, hold +23.2 SS, +0.1 FF, 53,329 cells; repair's setup step at SS changed no cell (-54.3 ps under the flow's budgets); repair route stopped with DRT-1231 in attempt 2; superseded by top-arms1"
+flat-derate1,ecrx_top,checks,-8.5,-30.2,23.2,,,,"flat timing of top-derate1's finished top (base), func SS only: FAIL -8.5 ps, isp2_ready into 4 clock gates of u_port2; early clock pin arrivals at SS 193.3, 195.1, 116.6, 178.8, 179.0, 203.3 ps for u_port0 to u_port5"
+top-arms1,ecrx_top,finish,19.3,0.0,6.1,,,7464.7,"top with the spine's west arms paired from the channel (18722e5), built in a checkout of its own: clock tree SS +4.5 ps under the flow's budgets; global route SS +1.6 ps (1,663 s); route 1,196 s; finish 441 s, SS +19.3 ps, hold +23.6 SS, +6.1 FF, 53,231 cells"
+flat-arms1,ecrx_top,checks,39.4,0.0,23.6,,,,"flat timing of top-arms1's finished top (base), func SS only: PASS +39.4 ps; crossing setup 88.3, hold 57.2; return setup 182.4, hold 90.0"

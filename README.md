@@ -38,15 +38,19 @@ Release 1.2 is in progress and not yet released. Main adds spare cells at
 both levels, the top's abstract with the keep-out open, the wider hand-off
 view check, manifests of every stage, `make signoff-record`, better bench
 runs for the mutant survivors, the check of clock transition at SS, clock
-trees changed for it, and a setup round after the top's last slew pass (run
-record *Release 1.2: spare cells and clock transition at SS*). On main's
-databases both levels pass the sign-off command, `SIGNOFF PASS ecrx_port:
-28 passed` (`port-record1`) and `SIGNOFF PASS ecrx_top: 29 passed` (`top-record1`), both
-runs with `--record`, whose figures `runs/signoff.csv` holds, and every
-project check passes (`port-signoff7`, `top-checks4`), with 44.0 ps
-(partition) and 58.4 ps (top) of clock transition at SS. The release run
-from a clean checkout, `make handoff` in it and the release bars have not
-run yet. The RTL is frozen at commit `69c1eca` (design plan, section 11).
+trees changed for it, a setup round after the top's last slew pass, the
+derate of the partition views' arcs at the top, and the spine's west arms
+paired from the channel (run record *Release 1.2: spare cells and clock
+transition at SS*, section 5). `write_timing_model` applies no derate, so
+the top's constraints, which had set 1.0 on the views, were optimistic by
+about 30 ps through a view's delay arcs; that is why flat timing failed
+main's earlier top. The partition was rebuilt on a new machine and its
+record run gave `runs/signoff.csv`'s figures unchanged (`port-record2`:
+`SIGNOFF PASS ecrx_port: 28 passed`). The top rebuilt with both changes
+(`top-arms1`) finished at +19.3 ps at SS and passed flat timing at SS
+before its repair (+39.4 ps); its repair, sign-off, checks, record run,
+`make handoff` and the release run are still to run. The RTL is frozen at
+commit `69c1eca` (design plan, section 11).
 
 Release 1.0 (`391beb8`, `release1`) was not signed off: both levels passed
 the sign-off command there, but the top's clock trunk share (15.12% below
@@ -124,6 +128,7 @@ machine image.
 | `make signoff-record` | the sign-off command on each level with `--record`, which rewrites `runs/signoff.csv`; run once on the closing databases and committed ahead of a release commit |
 | `make spare_coverage top-spare-coverage` | spare clusters whole, on their own ties, clear of the keep-out, the channels and the clock trunk, and every register within 30 um of one, on each routed level (failing cases `make test_spare_coverage test_spare_coverage_routed`) |
 | `make clock_slew top-clock-slew` | every clock pin against 60 ps at SS on each routed level (failing case `make test_clock_slew`) |
+| `make test_view_derate` | a flop and two buffers written by `write_timing_model` with and without the derates: the models must be equal, since the top derates the views' arcs (failing case inside: the derated model scaled by 1.092) |
 | `make check_abstract_keepout keepout_placement` | the top's abstract and GDS against the keep-out, and a stand-in macro placed in the corner beside the block (failing cases `make test_check_abstract_keepout`) |
 | `make clock_trunk top-clock-trunk` | clock trunk wire by layer, skew and insertion of each level |
 | `make slvt check_floorplan check_top_floorplan` | SLVT share, and the floorplan and scan targets of each level |
@@ -143,9 +148,10 @@ folder elsewhere.
 | Item | State |
 |---|---|
 | Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; main meets it at both levels (44.0 ps, `port-signoff7`; 58.4 ps, `top-checks4`), the top with 1.6 ps to spare at a repair buffer of the spine |
-| Flat timing of main's top | fails: func SS -11.9 ps over 9 endpoints, the outputs `isp5_data[4]` and `[5]` and the input `isp2_ready` into seven clock gates of `u_port2`, which the sign-off command passes by the partition's view (`top-checks4`); release 1.1 read +12.9 ps; cause not traced, `make signoff` fails on it |
-| Release 1.2 | both levels pass the sign-off command on main's databases with `--record` (`port-record1`, `top-record1`) and every project check passes but the top's flat timing; `make handoff` on them and the release run have not run; the wider view check and the keep-out check have run only on release 1.1's files (`handoff-check1`, `keepout1`) |
+| Flat timing of the top | failed on main's earlier top (func SS -11.9 ps, `top-checks4`) because the top set a derate of 1.0 on the partition views, which carry none, and because the west arm of the spine clocked `u_port2` 62 ps early; both are changed, and `top-arms1` passes at SS before its repair (+39.4 ps); the repaired top is not yet timed flat |
+| Release 1.2 | the partition passes the sign-off command with `--record` on the rebuilt machine (`port-record2`); the top `top-arms1` is being repaired; its sign-off, checks, record run, `make handoff` and the release run have not run; the wider view check and the keep-out check have run only on release 1.1's files (`handoff-check1`, `keepout1`) |
 | Hand-off manifests of release 1.1 | name the commit as `efe8777...-dirty`, because the release run's `--record` changed `runs/signoff.csv`; `make signoff` no longer records, `make signoff-record` does |
+| Views and derates | the Liberty views of both levels carry no derate (`write_timing_model` applies none, `make test_view_derate`); the top derates the partition views' delay arcs, but their setup and hold values at the inputs take none, so only flat timing times the partition's inputs in full (integration notes, section 10) |
 | Estimates | power, static drop and the bank paths rest on the SRAM's only view, typical (integration notes, section 11) |
 | Thin margins | hold at FF: +3.1 ps in flat timing (`top-checks3`), +6.3 ps in the partition of release 1.1 (`port-signoff5`) and +7.7 ps in main's (`port-signoff7`); both pass, with little to spare |
 | Capture | not timed as a mode of its own (integration notes, section 13) |
