@@ -434,8 +434,8 @@ gives each of its clusters' centre, the clock of its flops and the count of
 registers nearest to it, as ``make spare_coverage`` wrote it. A cluster of
 the partition stands at the same place in all six copies. On the routed and
 repaired top the farthest of its 7,472 registers lies 24.3 um from its
-cluster, and its 42 clusters take 73.5 um2, 0.98% of its 7,511 um2 of
-standard cells (``top-checks4``); ``runs/ecrx_top/spares.csv`` is its list,
+cluster, and its 42 clusters take 73.5 um2, 0.98% of its 7,520 um2 of
+standard cells (``top-checks5``); ``runs/ecrx_top/spares.csv`` is its list,
 written by ``make top-spare-coverage``. At the top, 34 clusters cover the
 registers and 8 are shared by region: 6 in the decoder, 1 by the APB
 registers and 1 by the error counters.
@@ -569,18 +569,20 @@ Hold at FF                                 +3.1 ps in flat timing, +6.3 ps in th
                                            little margin
 Clock transition at SS                     over 60 ps on release 1.1 at both levels
                                            (``clockslew1``); met by main at both levels
-                                           (44.0 ps, ``port-signoff7``; 58.4 ps,
-                                           ``top-checks4``)
-Flat timing of main's top                  func SS -11.9 ps over 9 endpoints at the
-                                           ports ``isp5_data[4]``, ``[5]`` and
-                                           ``isp2_ready`` of ``u_port2``, which sign-off
-                                           passes by the partition's view
-                                           (``top-checks4``); not repaired
+                                           (44.0 ps, ``port-signoff7``; 57.0 ps,
+                                           ``top-checks5``)
+Flat timing of the top                     failed on main's earlier top (func SS
+                                           -11.9 ps, ``top-checks4``): the views'
+                                           arcs were not derated (section 10) and
+                                           ``u_port2`` was clocked 62 ps early; the
+                                           rebuilt top passes (+30.1 ps,
+                                           ``top-checks5``)
 Keep-out in the top's abstract             release 1.1 blocks it with the rest of the
                                            outline; main cuts it out (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)
 Hand-off check                             release 1.1's compared WNS only; main's compares
                                            slacks, TNS, failing endpoints, transitions and
-                                           endpoint counts (``handoff-check1``, run on
-                                           release 1.1's files only)
+                                           endpoint counts; it passed on release 1.1's
+                                           files (``handoff-check1``) and on main's
+                                           rebuilt levels (``handoff-check2``)
 =========================================  =====================================================

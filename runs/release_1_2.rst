@@ -395,11 +395,64 @@ seen. ``top-arms1``'s repair met the same stop twice in its second attempt,
 on ``u_scheduler/port_request[3]`` (D) and ``cw_slot[25]`` (SI), and
 released one net each time.
 
+Repair, sign-off and checks of ``top-arms1``
+---------------------------------------------
+
+The repair (``top-eco``, 5,476 s) added 627 cells for hold at FF in func,
+39 at SS and 93 in shift at FF; its route routed 1,491 nets in the first
+attempt and 24, then 25 and 26, in the second, with 0 router violations, and
+released 8 nets that the router changed. The repaired top read -4.2 ps at
+SS at ``isp5_data[5]``. The slew stage (948 s) repaired two slew misses, which
+took the paths through them to -23.3 ps once routed and extracted, and its
+setup round resized four cells: the final top reads +9.6 ps at SS and
++200.4 ps at FF, hold +24.7 ps at SS and +10.0 ps at FF, with no slew miss,
+53,992 cells and 7,520.4 um2 (``top-arms1-eco``).
+
+In the same checkout, with the locked limits beside it, ``signoff run
+signoff/ecrx_top.toml -j 12 --record`` (``top-record2``, 26 min 31 s) printed::
+
+    SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +9.6 ps at SS, hold +24.7 ps at SS and +10.0 ps at FF,
+shift setup +2.97 ns, clock slew at typical 38.6 ps, clock skew 76.2 ps,
+port skew 23.3 ps, static drop 0.64%, 184.0 mW, 0 judged DRC markers
+(409,708 stock), LVS clean. The partition's record run there
+(``port-record3``) printed ``SIGNOFF PASS ecrx_port: 28 passed`` with the
+figures of ``port-record1``. ``runs/signoff.csv`` holds both runs'
+figures. The top's checks (``top-checks5``) all passed:
+
+=============================  =============================================
+Check                          Result
+=============================  =============================================
+``flat_timing``                PASS; func SS +30.1 ps, hold +24.7 ps; func
+                               FF hold +7.7 ps; shift SS +2,582.3 ps, FF
+                               hold +7.7 ps
+``top-clock-slew``             PASS, 9,478 clock pins at 60 ps or less
+                               (57.0 ps worst in the view check at SS)
+``top-spare-coverage``         PASS, farthest register 24.3 um from its
+                               cluster; 42 clusters, 73.5 um2, 0.98%
+``top-eco-wires``              PASS
+``check_top_floorplan``        all targets met
+``slvt``                       partition 18.5%, top 27.4%
+``top-clock-trunk``            4.20% of trunk wire below M6
+``reset_sim``                  PASS, 33 control outputs known after reset
+``scan_flush_top``             PASS, 29 chains of 36,436 scan flops
+=============================  =============================================
+
+``make handoff`` then ran there (``handoff-check2``): the view check passed
+on both levels, every figure of the database equal to the handed-over
+files' and to sign-off's (func SS +9.6 ps, func FF hold +10.0 ps at the
+top), and the keep-out check passed on the top's LEF and GDS. Its manifests
+name ``5bf2ac2...-dirty``, since that checkout held the record run's new
+``runs/signoff.csv``, which is committed after it.
+
 6. State
 ========
 
-Release 1.2 is not closed. The figures of sections 2 to 4 (``top-record1``,
-``top-checks4``) were taken with the views' arcs underived, and are
-superseded. ``top-arms1``, with the derated views and the west arms paired
-from the channel, is being repaired; its sign-off, its checks, ``make
-signoff-record``, ``make handoff`` and the release run follow.
+Release 1.2 is not closed: the release run from a clean checkout, ``make
+handoff`` in it and the release bars have not run. On ``top-arms1`` both
+levels pass the sign-off command with ``--record`` (``port-record3``,
+``top-record2``), every project check passes (``port-checks2``,
+``top-checks5``) and ``make handoff`` passes (``handoff-check2``). The
+figures of sections 2 to 4 (``top-record1``, ``top-checks4``) were taken
+with the views' arcs underived and are superseded.

@@ -120,3 +120,8 @@ top-derate1,ecrx_top,finish,5.7,0.0,0.1,,,7471.1,"top at 0d5eaec, views' arcs de
 flat-derate1,ecrx_top,checks,-8.5,-30.2,23.2,,,,"flat timing of top-derate1's finished top (base), func SS only: FAIL -8.5 ps, isp2_ready into 4 clock gates of u_port2; early clock pin arrivals at SS 193.3, 195.1, 116.6, 178.8, 179.0, 203.3 ps for u_port0 to u_port5"
 top-arms1,ecrx_top,finish,19.3,0.0,6.1,,,7464.7,"top with the spine's west arms paired from the channel (18722e5), built in a checkout of its own: clock tree SS +4.5 ps under the flow's budgets; global route SS +1.6 ps (1,663 s); route 1,196 s; finish 441 s, SS +19.3 ps, hold +23.6 SS, +6.1 FF, 53,231 cells"
 flat-arms1,ecrx_top,checks,39.4,0.0,23.6,,,,"flat timing of top-arms1's finished top (base), func SS only: PASS +39.4 ps; crossing setup 88.3, hold 57.2; return setup 182.4, hold 90.0"
+top-arms1-eco,ecrx_top,eco,9.6,0.0,10.0,,0,7520.4,"top-arms1 repaired (5,476 s: 627 cells for func FF hold, 39 at SS, 93 shift FF; route 1,491 nets, attempt 2 run three times for DRT-1231, 8 nets released; repaired SS -4.2 ps at isp5_data[5]) and slew stage (948 s: 2 slew misses, then setup round 4 resized, -23.3 to +9.6 ps); hold +24.7 SS, +10.0 FF; 53,992 cells"
+port-record3,ecrx_port,signoff,38.0,0.0,7.7,,0,3799.2,"signoff run signoff/ecrx_port.toml --record -j 4 in top-arms1's checkout with the locked limits beside it: SIGNOFF PASS ecrx_port: 28 passed; figures as port-record1"
+top-record2,ecrx_top,signoff,9.6,0.0,10.0,,0,7520.4,"signoff run signoff/ecrx_top.toml -j 12 --record on top-arms1-eco, 26 min 31 s: SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; hold +24.7 SS, +10.0 FF; shift +2.97 ns; clock slew TT 38.6 ps; skew 76.2 ps; port skew 23.3 ps; drop 0.64%; 184.0 mW; 0 judged DRC (409,708 stock); LVS clean"
+top-checks5,ecrx_top,checks,30.1,0.0,7.7,,,,"top checks on top-arms1-eco: flat_timing PASS (func SS +30.1, hold +24.7; func FF hold +7.7; shift SS +2,582.3); clock_slew at SS PASS 9,478 pins; spare_coverage PASS 24.3 um, 42 clusters 73.5 um2 0.98%; wire comparison PASS; check_top_floorplan met; SLVT 18.5%/27.4%; trunk 4.20% below M6; reset_sim 33 known; scan flush 29 chains 36,436"
+handoff-check2,both,handoff,9.6,,10.0,,,,"make handoff in top-arms1's checkout after top-record2: view check PASS on both levels (every figure equal, 0.0 ps), keep-out check PASS on the top's LEF and GDS; manifests name 5bf2ac2-dirty (the record's runs/signoff.csv not yet committed)"

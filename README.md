@@ -44,12 +44,15 @@ paired from the channel (run record *Release 1.2: spare cells and clock
 transition at SS*, section 5). `write_timing_model` applies no derate, so
 the top's constraints, which had set 1.0 on the views, were optimistic by
 about 30 ps through a view's delay arcs; that is why flat timing failed
-main's earlier top. The partition was rebuilt on a new machine and its
-record run gave `runs/signoff.csv`'s figures unchanged (`port-record2`:
-`SIGNOFF PASS ecrx_port: 28 passed`). The top rebuilt with both changes
-(`top-arms1`) finished at +19.3 ps at SS and passed flat timing at SS
-before its repair (+39.4 ps); its repair, sign-off, checks, record run,
-`make handoff` and the release run are still to run. The RTL is frozen at
+main's earlier top. Both levels were rebuilt on a new machine with these changes. On
+the rebuilt databases both pass the sign-off command with `--record`,
+`SIGNOFF PASS ecrx_port: 28 passed` (`port-record3`) and `SIGNOFF PASS
+ecrx_top: 29 passed` (`top-record2`: setup +9.6 ps at SS, hold +10.0 ps at
+FF), whose figures `runs/signoff.csv` holds; every project check passes,
+flat timing at +30.1 ps at SS among them (`port-checks2`, `top-checks5`);
+and `make handoff` passes both view checks and the keep-out check
+(`handoff-check2`). The release run from a clean checkout, `make handoff`
+in it and the release bars have not run yet. The RTL is frozen at
 commit `69c1eca` (design plan, section 11).
 
 Release 1.0 (`391beb8`, `release1`) was not signed off: both levels passed
@@ -75,7 +78,7 @@ with `--record` in `release4`.
 | Hold at SS and FF | no negative slack | partition: +25.0 ps at SS, +6.3 ps at FF; top: +18.7 ps at SS, +10.1 ps at FF in both modes; flat: +3.1 ps at FF | `port-signoff5`, `top-signoff9`, `top-checks3` |
 | Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: +2.86 ns; flat: +2.57 ns, scan enable included | `port-signoff5`, `top-signoff9`, `top-checks3` |
 | Clock slew at registers (TT) | 60 ps | partition: 56.8 ps; top: 48.6 ps | `port-signoff5`, `top-signoff9` |
-| Clock transition at SS | 60 ps | not met by release 1.1: partition 68.7 ps, top 82.1 ps (`clockslew1`); main: partition 44.0 ps (`port-signoff7`), top 58.4 ps (`top-checks4`) | `clockslew1`, `port-signoff7`, `top-checks4` |
+| Clock transition at SS | 60 ps | not met by release 1.1: partition 68.7 ps, top 82.1 ps (`clockslew1`); main: partition 44.0 ps (`port-signoff7`), top 57.0 ps (`top-checks5`, `handoff-check2`) | `clockslew1`, `port-signoff7`, `top-checks5` |
 | Data slew | 110 ps | partition: no violation; top: no violation | `port-signoff5`, `top-signoff9` |
 | Clock trunk wire below M5 (partition) | at most 5% | 3.40%, the trunk routed ahead of the signal nets | `make clock_trunk` in `release4` |
 | Clock trunk wire below M6 (top) | at most 5% | 4.17%, the trunk routed ahead of the signal nets | `make top-clock-trunk` in `top-checks3` |
@@ -147,9 +150,9 @@ folder elsewhere.
 
 | Item | State |
 |---|---|
-| Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; main meets it at both levels (44.0 ps, `port-signoff7`; 58.4 ps, `top-checks4`), the top with 1.6 ps to spare at a repair buffer of the spine |
-| Flat timing of the top | failed on main's earlier top (func SS -11.9 ps, `top-checks4`) because the top set a derate of 1.0 on the partition views, which carry none, and because the west arm of the spine clocked `u_port2` 62 ps early; both are changed, and `top-arms1` passes at SS before its repair (+39.4 ps); the repaired top is not yet timed flat |
-| Release 1.2 | the partition passes the sign-off command with `--record` on the rebuilt machine (`port-record2`); the top `top-arms1` is being repaired; its sign-off, checks, record run, `make handoff` and the release run have not run; the wider view check and the keep-out check have run only on release 1.1's files (`handoff-check1`, `keepout1`) |
+| Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; main meets it at both levels (44.0 ps, `port-signoff7`; 9,478 clock pins at 60 ps or less, 57.0 ps worst in the view check at SS, `top-checks5`, `handoff-check2`) |
+| Flat timing of the top | failed on main's earlier top (func SS -11.9 ps, `top-checks4`) because the top set a derate of 1.0 on the partition views, which carry none, and because the west arm of the spine clocked `u_port2` 62 ps early; both are changed, and the rebuilt top passes (func SS +30.1 ps, FF hold +7.7 ps, `top-checks5`) |
+| Release 1.2 | both levels pass the sign-off command with `--record` on the rebuilt databases (`port-record3`, `top-record2`), every project check passes (`top-checks5`) and `make handoff` passes (`handoff-check2`, manifests of a dirty checkout, since the record's figures were committed after it); the release run from a clean checkout has not run |
 | Hand-off manifests of release 1.1 | name the commit as `efe8777...-dirty`, because the release run's `--record` changed `runs/signoff.csv`; `make signoff` no longer records, `make signoff-record` does |
 | Views and derates | the Liberty views of both levels carry no derate (`write_timing_model` applies none, `make test_view_derate`); the top derates the partition views' delay arcs, but their setup and hold values at the inputs take none, so only flat timing times the partition's inputs in full (integration notes, section 10) |
 | Estimates | power, static drop and the bank paths rest on the SRAM's only view, typical (integration notes, section 11) |
