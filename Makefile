@@ -41,12 +41,23 @@ TECH_KIT_FILES = $(KIT)/config.mk $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_nldm_
                  $(foreach macro,$(TECH_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 
 .PHONY: tech
-tech:
-	@$(STAGE) tech --stamp $(TECH_DIR)/tech.stamp \
+TECH_STAGE = $(STAGE) tech --stamp $(TECH_DIR)/tech.stamp \
 	  --inputs flow/tech/make_tech.py flow/tech/tech.mk flow/stage.py $(TECH_KIT_FILES) \
 	  --outputs $(TECH_DIR)/derate.tcl $(TECH_DIR)/liberty.mk \
 	  -- $(PYTHON) flow/tech/make_tech.py --platform $(KIT) --vt $(TECH_VT) \
 	     --macros $(TECH_MACROS) --out $(TECH_DIR)
+
+tech:
+	@$(TECH_STAGE)
+
+# The Liberty lists (TECH_LIB_SS and the rest) come from liberty.mk, which the
+# tech stage writes. A rule for it makes make build the stage and read itself
+# again before any goal, so that a recipe that uses the lists in the first
+# make of an empty build/ gets them too (the partition's clock_slew in make
+# signoff had got none). Later changes to the stage's inputs are caught by the
+# tech target, on which every stage depends.
+$(TECH_DIR)/liberty.mk:
+	@$(TECH_STAGE)
 
 # ==============================================================================
 # Port partition
