@@ -449,10 +449,130 @@ name ``5bf2ac2...-dirty``, since that checkout held the record run's new
 6. State
 ========
 
-Release 1.2 is not closed: the release run from a clean checkout, ``make
-handoff`` in it and the release bars have not run. On ``top-arms1`` both
-levels pass the sign-off command with ``--record`` (``port-record3``,
-``top-record2``), every project check passes (``port-checks2``,
-``top-checks5``) and ``make handoff`` passes (``handoff-check2``). The
-figures of sections 2 to 4 (``top-record1``, ``top-checks4``) were taken
-with the views' arcs underived and are superseded.
+Release 1.2 is the commit that records section 7. Its sign-off rests on
+``release5`` and ``release6`` (section 7): every stage built from an empty
+``build/`` in a clean clone of ``798c998``, and ``make signoff`` of
+``5298282``, whose stage inputs are the same files, ending with exit status
+0 on those databases. A ``make signoff`` of the fixed commit from an
+empty ``build/`` has not run. The figures of sections 2 to 4
+(``top-record1``, ``top-checks4``) were taken with the views' arcs
+underived and are superseded.
+
+7. Release run
+==============
+
+Commit ``798c998`` was cloned afresh into a folder of its own, with the
+locked limits beside it and ``build/`` empty, and ``make signoff`` was run
+in it from 06:11:31 UTC (``release5``). It ended at 10:58:19 UTC, 4 h 46 min
+48 s of wall time, with exit status 2. Nothing was stopped, changed or run
+by hand inside it. Both levels passed the sign-off command with ``record``
+judged against the committed ``runs/signoff.csv``::
+
+    SIGNOFF PASS ecrx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ecrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and every project check passed but one, which could not run: the
+partition's ``clock_slew`` stopped on ``STA-0453`` (``BUFx4_ASAP7_75t_R``
+not found), because it was handed no Liberty file (``CORNER_LIBS=" "``).
+The Liberty lists come from ``build/tech/liberty.mk``, which the tech stage
+writes; make reads it when it starts, so in the first make of an empty
+``build/`` every recipe that uses the lists directly got none. The other
+targets of that first make reach them through a second make, and the top's
+checks run in a second make of their own, so only the partition's
+``clock_slew`` met it; earlier runs of the check had all started with
+``build/tech`` in place. ``5298282`` gives ``liberty.mk`` a rule, so that
+make builds the tech stage and reads itself again before any goal. A probe
+target in a fresh clone with an empty ``build/`` (``make --eval 'probe:
+tech ; ...' probe``) counted 0 files in ``TECH_LIB_SS`` at ``798c998`` and
+16 at ``5298282``. No stage's inputs changed.
+
+Stage times from the stage stamps: partition synthesis 81 s, floorplan
+47 s, placement 167 s, clock tree 107 s, global route 426 s, detailed route
+963 s, finishing 148 s, views 78 s; top synthesis 93 s, floorplan 69 s,
+placement 327 s, clock tree 349 s, global route with the trunk route
+2,087 s, detailed route 1,348 s, finishing 429 s, repair (``top-eco``)
+5,727 s, slew stage (``top-eco-slew``) 1,130 s, views 131 s. The finished
+top read +19.3 ps at SS and hold +23.6 ps at SS and +6.1 ps at FF, the
+repaired and slew-passed top +9.6 ps at SS and hold +24.7 ps at SS and
++10.0 ps at FF, as ``top-arms1``. The repair route stopped three times in
+its second attempt on ``DRT-1231`` and routed the named nets again, then
+ended with 0 router violations, released 8 nets that the router changed
+and routed the 1,501 touched nets in 2 attempts, as in ``top-arms1``.
+
+The clone was then fast-forwarded to ``5298282`` and ``make signoff`` run
+again in it (``release6``, from 11:29 UTC): every stage printed
+``current``, and it ended at 12:26:12 UTC with exit status 0 after 56 min: both levels passed the
+sign-off command again (29 and 30 passed) and every project check passed,
+the partition's ``clock_slew`` among them.
+
+=============================  =====================================================
+Target                         Result (``release5``, ``release6`` where it differs)
+=============================  =====================================================
+``signoff_port``               ``SIGNOFF PASS ecrx_port: 29 passed; not applicable:
+                               frozen, antenna, rebuilt, levels, faults``
+                               (``port-signoff8``)
+``clock_trunk``                pass, 63.4 um, 2.98% below M5; skew 47.3 ps at SS,
+                               24.9 ps at FF
+``check_floorplan``            all targets met
+``scan_flush`` (partition)     PASS, 4 chains of 4,828 scan flops; 42 spare flops
+                               out of the chains
+``spare_coverage``             PASS, farthest of 4,828 registers 24.1 um from its
+                               cluster; 21 clusters, 36.7 um2, 0.97%
+``clock_slew`` (partition)     ``release5``: could not run (STA-0453, no Liberty);
+                               ``release6``: PASS, 5,855 clock pins at 60 ps or less
+``top-signoff``                ``SIGNOFF PASS ecrx_top: 30 passed; not applicable:
+                               frozen, antenna, rebuilt, faults`` (``top-signoff10``)
+``top-eco-wires``              PASS: 0 untouched nets changed, 746 touched nets
+                               routed again, 761 new
+``top-clock-trunk``            pass, 311.3 um, 4.20% below M6; skew 91.4 ps at SS
+                               and 54.5 ps at FF
+``check_top_floorplan``        all targets met
+``slvt``                       pass, 18.5% of 25,745 and 27.4% of 53,992 cells
+``reset_sim``                  PASS, 33 control outputs known after reset
+``scan_flush_top``             PASS, 29 chains of 36,436 scan flops
+``flat_timing``                PASS: func SS setup +30.1 ps, hold +24.7 ps; func FF
+                               hold +7.7 ps; shift SS setup +2,582.3 ps, FF hold
+                               +7.7 ps; 29 excepted endpoints, 0 unconstrained
+``top-spare-coverage``         PASS, farthest of 7,472 registers 24.3 um from its
+                               cluster; 42 clusters, 73.5 um2, 0.98%
+``top-clock-slew``             PASS, 9,478 clock pins at 60 ps or less
+=============================  =====================================================
+
+The sign-off figures (``port-signoff8``, ``top-signoff10``): partition setup
++38.0 ps at SS, hold +26.4 ps at SS and +7.7 ps at FF, shift setup
++3.72 ns, clock slew at typical 30.3 ps, static drop 0.82%, 28.99 mW,
+25,745 cells, 3,799.2 um2; top setup +9.6 ps at SS, hold +24.7 ps at SS
+and +10.0 ps at FF, shift setup +2.97 ns, clock slew at typical 38.6 ps,
+clock skew 76.2 ps, port skew 23.3 ps, static drop 0.64%, 184.0 mW,
+53,992 cells, 7,520.4 um2, 0 router violations, 0 judged DRC markers
+(409,708 in the rules that stock blocks break too), LVS clean. Every figure
+equals the record runs' (``port-record3``, ``top-record2``), and the
+``record`` item passed at both levels, so ``runs/signoff.csv`` was left
+as committed and the clone stayed clean.
+
+Release bars, each with its own output folder outside the clone, on
+``798c998``: ``signoff run signoff/ecrx_port.toml --release -j 4``
+(``port-release5``, 06:45:31 to 07:01:25 UTC, beside the run) printed
+``SIGNOFF PASS ecrx_port: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``; ``signoff run signoff/ecrx_top.toml --release
+-j 8`` (``top-release5``, 10:40:17 to 11:27:32 UTC, beside the top's checks)
+printed ``SIGNOFF PASS ecrx_top: 30 passed; not applicable: frozen,
+antenna, rebuilt, faults``. Their mutant draws printed as survivors
+exactly the seven that section 4 of the run record of the bench and
+mutants keeps as survivors, each with its argument: 16, 22, 95 and 98 in
+the partition's draw, 23, 29 and 101 in the top's. Mutants 13, 14 and 107
+were not among them. The bars were not run
+again on ``5298282``, whose change touches no file that they read.
+
+``make handoff`` then ran in the same clone on ``5298282`` (``handoff6``, 7 min,
+exit status 0): both levels' view checks passed (``handoff_check: ecrx_port
+PASS``, ``handoff_check: ecrx_top PASS``), the keep-out check passed on the
+top's LEF and GDS (0 obstructions or pins in the keep-out, the OVERLAP
+footprint equal to the outline less the keep-out, every GDS shape inside its
+layer's obstructions and pins), and both manifests name commit
+``5298282e78d2...`` with no local change. The clone was clean after it.
+
+A ``make signoff`` of ``5298282`` from an empty ``build/`` has not run; the
+evidence for that commit is ``release5`` (every stage from an empty
+``build/``, stage inputs unchanged by the fix) and ``release6``.
+

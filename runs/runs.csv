@@ -125,3 +125,11 @@ port-record3,ecrx_port,signoff,38.0,0.0,7.7,,0,3799.2,"signoff run signoff/ecrx_
 top-record2,ecrx_top,signoff,9.6,0.0,10.0,,0,7520.4,"signoff run signoff/ecrx_top.toml -j 12 --record on top-arms1-eco, 26 min 31 s: SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; hold +24.7 SS, +10.0 FF; shift +2.97 ns; clock slew TT 38.6 ps; skew 76.2 ps; port skew 23.3 ps; drop 0.64%; 184.0 mW; 0 judged DRC (409,708 stock); LVS clean"
 top-checks5,ecrx_top,checks,30.1,0.0,7.7,,,,"top checks on top-arms1-eco: flat_timing PASS (func SS +30.1, hold +24.7; func FF hold +7.7; shift SS +2,582.3); clock_slew at SS PASS 9,478 pins; spare_coverage PASS 24.3 um, 42 clusters 73.5 um2 0.98%; wire comparison PASS; check_top_floorplan met; SLVT 18.5%/27.4%; trunk 4.20% below M6; reset_sim 33 known; scan flush 29 chains 36,436"
 handoff-check2,both,handoff,9.6,,10.0,,,,"make handoff in top-arms1's checkout after top-record2: view check PASS on both levels (every figure equal, 0.0 ps), keep-out check PASS on the top's LEF and GDS; manifests name 5bf2ac2-dirty (the record's runs/signoff.csv not yet committed)"
+release5,both,release,,,,,,,"make signoff of 798c998 in a clean clone with the locked limits beside it and build empty, 06:11:31 to 10:58:19 UTC (4 h 46 min 48 s): exit status 2; SIGNOFF PASS on both levels with record judged, every project check passed except the partition's clock_slew, which stopped on STA-0453 with no Liberty (liberty.mk not read in the first make of an empty build); stage times and figures equal to top-arms1's"
+port-signoff8,ecrx_port,signoff,38.0,0.0,7.7,,0,3799.2,"signoff run signoff/ecrx_port.toml in release5: SIGNOFF PASS ecrx_port: 29 passed (record judged); hold +26.4 SS; shift +3.72 ns; clock slew TT 30.3 ps; drop 0.82%; 28.99 mW; 25,745 cells"
+port-release5,ecrx_port,release,38.0,0.0,7.7,,0,3799.2,"signoff run signoff/ecrx_port.toml --release -j 4 on release5's partition (798c998), 15.9 min: SIGNOFF PASS ecrx_port: 29 passed; survivors 16, 22, 95, 98"
+top-signoff10,ecrx_top,signoff,9.6,0.0,10.0,,0,7520.4,"signoff run signoff/ecrx_top.toml -j 12 in release5: SIGNOFF PASS ecrx_top: 30 passed (record judged); hold +24.7 SS; shift +2.97 ns; clock slew TT 38.6 ps; skew 76.2 ps; port skew 23.3 ps; drop 0.64%; 184.0 mW; 53,992 cells; 0 judged DRC (409,708 stock); LVS clean"
+top-checks6,ecrx_top,checks,30.1,0.0,7.7,,,,"top checks in release5: flat_timing PASS (func SS +30.1, hold +24.7; FF hold +7.7; shift SS +2,582.3); clock_slew at SS PASS 9,478 pins; spare_coverage PASS 24.3 um, 42 clusters 73.5 um2 0.98%; wire comparison PASS (0 untouched changed, 746 touched, 761 new); check_top_floorplan met; SLVT 18.5%/27.4%; trunk 4.20% below M6; reset_sim 33 known; scan flush 29 chains 36,436"
+top-release5,ecrx_top,release,9.6,0.0,10.0,,0,7520.4,"signoff run signoff/ecrx_top.toml --release -j 8 on release5's top (798c998), 10:40:17 to 11:27:32 UTC beside the top checks: SIGNOFF PASS ecrx_top: 30 passed; survivors 23, 29, 101"
+release6,both,release,,,,,,,"clone of release5 fast-forwarded to 5298282 (Liberty lists in the first make), make signoff 11:30:22 to 12:26:12 UTC: every stage current, exit status 0; SIGNOFF PASS ecrx_port 29 passed and ecrx_top 30 passed with record judged; every project check passed, the partition's clock_slew 5,855 pins at 60 ps or less"
+handoff6,both,handoff,9.6,,10.0,,,,"make handoff after release6 on 5298282, 7 min, exit 0: view check PASS on both levels, keep-out check PASS on the top's LEF and GDS; manifests name 5298282 with no local change"

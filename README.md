@@ -19,89 +19,118 @@ in `doc/integration.rst`.
 
 ## Status
 
-Release 1.1 is commit `efe8777`. `make signoff` was run on it from a clean
-checkout with `build/` empty (`release4`, 4 h 27 min of wall time, exit
-status 0, nothing run by hand; run record *Release 1.0: make signoff from
-a clean checkout*, section 7): both levels passed the sign-off command,
-`SIGNOFF PASS ecrx_port: 28 passed` and `SIGNOFF PASS ecrx_top: 29 passed`,
-and every project check of that commit passed. `make handoff` then ran in
-the same checkout and its view check passed on both levels (`handoff5`),
-and the command's release bars printed `SIGNOFF PASS ecrx_port: 29 passed`
-(`port-release4`) and `SIGNOFF PASS ecrx_top: 30 passed` (`top-release4`).
-Release 1.1 misses one target of the specification that no check of that
-commit measured: at most 60 ps of transition on clock nets at SS, which the
-sign-off command judges only at typical. Its partition reads 68.7 ps and
-its top 82.1 ps at SS (`clockslew1`, `make clock_slew top-clock-slew`), so
-release 1.1 is not signed off against the specification.
+Release 1.2 is commit `5298282`; its records are in the commits after it. Against release 1.1 it adds spare cells at
+both levels (section *Spare cells* below), the top's abstract with the
+northeast keep-out open and the L-shaped footprint on an OVERLAP layer, a
+wider hand-off view check (worst slacks, total negative slack, failing
+endpoints, worst clock and data transition, timed and excepted endpoints,
+each against sign-off too), manifests that list every stage the views come
+from, `eco_slew` included, `make signoff-record` in place of `--record` in
+`make signoff`, bench runs and arguments for the mutant survivors, the own
+check of clock transition at SS with clock trees changed to meet it, the
+derate of the partition views' arcs at the top (`write_timing_model`
+applies none), the spine's west arms paired from the channel, and the
+repair route's recovery from `DRT-1231`. The RTL is frozen at commit
+`69c1eca` (design plan, section 11).
 
-Release 1.2 is in progress and not yet released. Main adds spare cells at
-both levels, the top's abstract with the keep-out open, the wider hand-off
-view check, manifests of every stage, `make signoff-record`, better bench
-runs for the mutant survivors, the check of clock transition at SS, clock
-trees changed for it, a setup round after the top's last slew pass, the
-derate of the partition views' arcs at the top, and the spine's west arms
-paired from the channel (run record *Release 1.2: spare cells and clock
-transition at SS*, section 5). `write_timing_model` applies no derate, so
-the top's constraints, which had set 1.0 on the views, were optimistic by
-about 30 ps through a view's delay arcs; that is why flat timing failed
-main's earlier top. Both levels were rebuilt on a new machine with these changes. On
-the rebuilt databases both pass the sign-off command with `--record`,
-`SIGNOFF PASS ecrx_port: 28 passed` (`port-record3`) and `SIGNOFF PASS
-ecrx_top: 29 passed` (`top-record2`: setup +9.6 ps at SS, hold +10.0 ps at
-FF), whose figures `runs/signoff.csv` holds; every project check passes,
-flat timing at +30.1 ps at SS among them (`port-checks2`, `top-checks5`);
-and `make handoff` passes both view checks and the keep-out check
-(`handoff-check2`). The release run from a clean checkout, `make handoff`
-in it and the release bars have not run yet. The RTL is frozen at
-commit `69c1eca` (design plan, section 11).
+Its sign-off (run record *Release 1.2: spare cells and clock transition at
+SS*, section 7): `make signoff` of commit `798c998` in a clean clone with the
+locked limits beside it and `build/` empty (`release5`, 4 h 47 min) built
+every stage, and both levels passed the sign-off command with `record`
+judged, `SIGNOFF PASS ecrx_port: 29 passed` (`port-signoff8`) and `SIGNOFF
+PASS ecrx_top: 30 passed` (`top-signoff10`); every project check passed but
+the partition's `clock_slew`, which could not run because the first make of
+an empty `build/` handed it no Liberty files, so the run ended with exit
+status 2. Commit `5298282` fixes the Makefile and changes no stage's
+inputs; `make signoff` of it in the same clone on those databases
+(`release6`, 57 min) ended with exit status 0, every stage current and every check passing. The release bars passed on `798c998`:
+`SIGNOFF PASS ecrx_port: 29 passed` (`port-release5`) and `SIGNOFF PASS
+ecrx_top: 30 passed` (`top-release5`). `make handoff` then ran in that clone (`handoff6`): the view check passed on both levels, the keep-out check passed on the top's LEF and GDS, and both manifests name `5298282` with no local change. A `make signoff` of
+the fixed commit from an empty `build/` has not run (*Open items*).
 
-Release 1.0 (`391beb8`, `release1`) was not signed off: both levels passed
-the sign-off command there, but the top's clock trunk share (15.12% below
-M6) and the routed repair's wire comparison (15 untouched nets moved)
-failed. Release 1.1 closes both: the top's trunk is routed alone on M6 and
-M7 ahead of the signal nets, and the routed repair routes its nets with
-every untouched net held as special wires, checks its own markers over the
-die and routes both nets of a marker that two checks in a row find (run
-records *ecrx_top: trunk route on M6 and M7, repair with held nets* and
-*ecrx_top: corner spacing of the repair route, hand-off SDC*).
+Release 1.1 is commit `efe8777`, signed off by the sign-off command on both
+levels from a clean checkout (`release4`, run record *Release 1.0: make
+signoff from a clean checkout*, section 7). It misses one target of the
+specification that no check of that commit measured: at most 60 ps of
+transition on clock nets at SS, which the sign-off command judges only at
+typical. Its partition reads 68.7 ps and its top 82.1 ps at SS
+(`clockslew1`), so release 1.1 is not signed off against the specification.
+Release 1.0 (`391beb8`, `release1`) was not signed off: the top's clock
+trunk share (15.12% below M6) and the routed repair's wire comparison
+failed there.
 
-The figures below come from `release4`, the run of release 1.1, save the
-clock transition at SS, under the names that `runs/runs.csv` gives its parts: the partition's
-sign-off `port-signoff5` (the same figures as `port-signoff4`), the top's
-sign-off `top-signoff9` and the top checks `top-checks3`.
-`runs/signoff.csv` holds the figures that each level's sign-off run wrote
-with `--record` in `release4`.
+The figures below come from `release5`, under the names that
+`runs/runs.csv` gives its parts: the partition's sign-off `port-signoff8`,
+the top's sign-off `top-signoff10` and the top checks `top-checks6`, save
+the partition's clock transition at SS, from `release6`.
+`runs/signoff.csv` holds the figures of the record runs `port-record3` and
+`top-record2`, which both sign-off runs of `release5` matched.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +28.8 ps; top: +28.9 ps; flat: +12.9 ps | `port-signoff5`, `top-signoff9`, `top-checks3` |
-| Hold at SS and FF | no negative slack | partition: +25.0 ps at SS, +6.3 ps at FF; top: +18.7 ps at SS, +10.1 ps at FF in both modes; flat: +3.1 ps at FF | `port-signoff5`, `top-signoff9`, `top-checks3` |
-| Scan shift at 100 MHz | 10 ns | partition: setup +3.71 ns; top: +2.86 ns; flat: +2.57 ns, scan enable included | `port-signoff5`, `top-signoff9`, `top-checks3` |
-| Clock slew at registers (TT) | 60 ps | partition: 56.8 ps; top: 48.6 ps | `port-signoff5`, `top-signoff9` |
-| Clock transition at SS | 60 ps | not met by release 1.1: partition 68.7 ps, top 82.1 ps (`clockslew1`); main: partition 44.0 ps (`port-signoff7`), top 57.0 ps (`top-checks5`, `handoff-check2`) | `clockslew1`, `port-signoff7`, `top-checks5` |
-| Data slew | 110 ps | partition: no violation; top: no violation | `port-signoff5`, `top-signoff9` |
-| Clock trunk wire below M5 (partition) | at most 5% | 3.40%, the trunk routed ahead of the signal nets | `make clock_trunk` in `release4` |
-| Clock trunk wire below M6 (top) | at most 5% | 4.17%, the trunk routed ahead of the signal nets | `make top-clock-trunk` in `top-checks3` |
-| SLVT share | at most 32% | partition 18.8%, top 27.7% | `make slvt` in `top-checks3` |
-| Starting utilization (partition) | 52% | 52.0%, 55.0% after routing | `make check_floorplan` in `release4`, `port-signoff5` |
-| Keep-out gap under the northeast corner | at least 20 um | met | `make check_top_floorplan` in `top-checks3` |
-| Channels between partitions | at most 12 um | met | `make check_top_floorplan` in `top-checks3` |
-| Routing layers | partition M1-M6, top M1-M7 | partition routed with no marker; top routed with no marker | `port-signoff5`, `top-signoff9` |
-| Static IR drop | partition 1.2%, top 0.8% | partition 0.81% VDD, 0.82% VSS; top 0.63% (worst rail) | `port-signoff5`, `top-signoff9` |
-| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 0 judged markers (besides 409,764 in 19 rules that stock blocks break too), LVS traced clean | `port-signoff5`, `top-signoff9` |
-| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists | `release4`, `top-checks3` |
-| Control outputs after reset | none unknown | 33 of 33 known | `top-checks3` |
-| Routed repair's untouched nets | keep their wires | 0 of 53,339 moved; 645 touched nets routed again, 623 new | `top-checks3` |
-| Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-signoff9` |
-| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 11 and 16 | `top-signoff9`, `port-signoff5` |
-| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-signoff9` |
-| Mutants | 85% and 70% | partition 86.7% and 85.0%; top 93.3% and 95.0% | `port-signoff5`, `top-signoff9` |
-| Power | reported, no limit | partition 28.47 mW; top 180.2 mW with its six partitions | `port-signoff5`, `top-signoff9` |
-| Cells | plan: 22,000 a partition, 24,000 top | 25,249 a partition, 53,433 top (after the routed repair) | `port-signoff5`, `top-signoff9` |
+| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +38.0 ps; top: +9.6 ps; flat: +30.1 ps | `port-signoff8`, `top-signoff10`, `top-checks6` |
+| Hold at SS and FF | no negative slack | partition: +26.4 ps at SS, +7.7 ps at FF; top: +24.7 ps at SS, +10.0 ps at FF in both modes; flat: +24.7 ps at SS, +7.7 ps at FF | `port-signoff8`, `top-signoff10`, `top-checks6` |
+| Scan shift at 100 MHz | 10 ns | partition: setup +3.72 ns; top: +2.97 ns; flat: +2.58 ns, scan enable included | `port-signoff8`, `top-signoff10`, `top-checks6` |
+| Clock slew at registers (TT) | 60 ps | partition: 30.3 ps; top: 38.6 ps | `port-signoff8`, `top-signoff10` |
+| Clock transition at SS | 60 ps | partition: 5,855 clock pins at 60 ps or less; top: 9,478 | `release6`, `top-checks6` |
+| Data slew | 110 ps | partition: no violation; top: no violation | `port-signoff8`, `top-signoff10` |
+| Clock trunk wire below M5 (partition) | at most 5% | 2.98%, the trunk routed ahead of the signal nets | `make clock_trunk` in `release5` |
+| Clock trunk wire below M6 (top) | at most 5% | 4.20%, the trunk routed ahead of the signal nets | `make top-clock-trunk` in `top-checks6` |
+| SLVT share | at most 32% | partition 18.5%, top 27.4% | `make slvt` in `top-checks6` |
+| Starting utilization (partition) | 52% | 52.4% with 36.7 um2 of spares, 55.7% after routing | `make check_floorplan` in `release5`, `port-signoff8` |
+| Keep-out gap under the northeast corner | at least 20 um | 21.1 um; the top's abstract leaves the keep-out open | `make check_floorplan` in `release5`, `make handoff` |
+| Channels between partitions | at most 12 um | 11.934 um each | `make check_top_floorplan` in `top-checks6` |
+| Routing layers | partition M1-M6, top M1-M7 | partition routed with no marker; top routed with no marker | `port-signoff8`, `top-signoff10` |
+| Static IR drop | partition 1.2%, top 0.8% | partition 0.81% VDD, 0.82% VSS; top 0.64% (worst rail) | `port-signoff8`, `top-signoff10` |
+| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 0 judged markers (besides 409,708 in the rules that stock blocks break too), LVS traced clean | `port-signoff8`, `top-signoff10` |
+| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists; the spare flops in none | `release5`, `top-checks6` |
+| Control outputs after reset | none unknown | 33 of 33 known | `top-checks6` |
+| Routed repair's untouched nets | keep their wires | 0 of 53,111 moved; 746 touched nets routed again, 761 new | `top-checks6` |
+| Spare cells | about 1% of each level's cell area, every register within 30 um of a cluster | partition 0.97%, 24.1 um; top 0.98%, 24.3 um | `release5`, `top-checks6` |
+| Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-signoff10` |
+| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 13 and 20 | `top-signoff10`, `port-signoff8` |
+| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-signoff10` |
+| Mutants | 85% and 70% | partition 93.3% and 90.0%; top 93.3% and 95.0% | `port-signoff8`, `top-signoff10` |
+| Power | reported, no limit | partition 28.99 mW; top 184.0 mW with its six partitions | `port-signoff8`, `top-signoff10` |
+| Cells | plan: 22,000 a partition, 24,000 top | 25,745 a partition, 53,992 top (after the routed repair) | `port-signoff8`, `top-signoff10` |
 
 | Closed | Open |
 |---|---|
-| sign-off of both levels from one `make signoff` of a clean checkout of the release commit (`release4`: SIGNOFF PASS on each, every project check passing); the release bars of both levels (`port-release4`, `top-release4`); `make handoff` with both manifests and the view check (every figure equal to sign-off's, `handoff5`); flat timing in both modes at SS and FF; top clock slew, static IR drop, data slew, hold and RTL comparison; derates applied once; scan-enable budget; both trunk shares; the routed repair keeping every untouched net's wires | clock transition at SS of release 1.1 at both levels; release 1.2: flat timing of the top (func SS -11.9 ps), `make handoff` on main's databases and the release run; the notes under *Open items* below |
+| both levels through the sign-off command from an empty `build/` in a clean clone, with `record` judged (`release5`); the release bars of both levels (`port-release5`, `top-release5`); every project check, the partition's clock transition at SS on the same databases under the fixed Makefile (`release6`); `make handoff` with both view checks, the keep-out check and manifests of the clean commit (`handoff6`); flat timing in both modes at SS and FF; clock transition at SS at both levels; spare cells at both levels | a `make signoff` of the fixed commit from an empty `build/`; the notes under *Open items* below |
+
+## Spare cells
+
+Release 1.2 carries spare cells for a late functional fix in the metal
+layers alone (design plan, section 12; integration notes, section 9.3).
+They stand in clusters of 15 LVT cells, 1.75 um2 each: two `NAND2x1`, two
+`NOR2x1`, two `INVx1`, an `AOI22x1`, an `OAI22x1`, an `XOR2x1`, a `BUFx2`, a
+`BUFx4` and two `DFFHQNx1`, with a `TIELOx1` and a `TIEHIx1` of their own.
+
+| Level | Clusters | Cells | Area | Farthest register |
+|---|---|---|---|---|
+| `ecrx_port` (each of six copies) | 21 | 315 | 36.7 um2, 0.97% of its 3,799 um2 of standard cells | 24.1 um of 30 (`release5`) |
+| `ecrx_top` | 42 | 630 | 73.5 um2, 0.98% of its 7,520 um2 of standard cells | 24.3 um of 30 (`release5`) |
+
+- Places: the flow inserts them after global placement, first so that
+  every register of the level lies within 24 um of a cluster (the top's
+  boundary band along the partitions and its reset control included), then
+  shared by cell count over the lanes, `slot_ctrl`, `isp_stream` and
+  `port_io` in the partition and the decoder, scheduler, APB and counter
+  regions at the top. The goal is 30 um, measured from a register's centre
+  to the centre of the nearest cluster on the routed database.
+  `runs/ecrx_port/spares.csv` and `runs/ecrx_top/spares.csv` give each
+  cluster's centre, the clock of its flops and the registers nearest to it.
+- Ties: the inputs of `NAND2x1`, `INVx1`, `AOI22x1`, `BUFx2`, `BUFx4` and
+  the flops' D sit on the cluster's low tie net `spare_<NN>_low`; those of
+  `NOR2x1`, `OAI22x1` and `XOR2x1` on its high tie net `spare_<NN>_high`.
+  Every output is open. Cells are named `spare_<NN>_<kind>`.
+- Clock: each spare flop's clock pin is on the clock tree, behind a free
+  leaf buffer, on the clock of the register nearest its cluster (`clk` in
+  the partition, `clk` or `pclk` at the top), so a change that uses one adds
+  no sink to the tree. The spare flops are in no scan chain.
+- Keeping: gates, ties and tie nets are dont_touch from insertion, the
+  flops from the clock tree on; a metal-only change clears the flag on what
+  it rewires.
 
 ## Tools
 
@@ -150,13 +179,12 @@ folder elsewhere.
 
 | Item | State |
 |---|---|
-| Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; main meets it at both levels (44.0 ps, `port-signoff7`; 9,478 clock pins at 60 ps or less, 57.0 ps worst in the view check at SS, `top-checks5`, `handoff-check2`) |
-| Flat timing of the top | failed on main's earlier top (func SS -11.9 ps, `top-checks4`) because the top set a derate of 1.0 on the partition views, which carry none, and because the west arm of the spine clocked `u_port2` 62 ps early; both are changed, and the rebuilt top passes (func SS +30.1 ps, FF hold +7.7 ps, `top-checks5`) |
-| Release 1.2 | both levels pass the sign-off command with `--record` on the rebuilt databases (`port-record3`, `top-record2`), every project check passes (`top-checks5`) and `make handoff` passes (`handoff-check2`, manifests of a dirty checkout, since the record's figures were committed after it); the release run from a clean checkout has not run |
+| Release 1.2 from an empty `build/` | `release5` (clean clone of `798c998`, every stage built) ended with exit status 2: the partition's `clock_slew` got no Liberty files in the first make of an empty `build/`; `5298282` fixes the Makefile, and its `make signoff` passed on `release5`'s databases (`release6`), but no `make signoff` of the fixed commit from an empty `build/` has run (about 4 h 50 min) |
+| Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; release 1.2 meets it at both levels (5,855 and 9,478 clock pins at 60 ps or less, `release6`, `top-checks6`) |
 | Hand-off manifests of release 1.1 | name the commit as `efe8777...-dirty`, because the release run's `--record` changed `runs/signoff.csv`; `make signoff` no longer records, `make signoff-record` does |
 | Views and derates | the Liberty views of both levels carry no derate (`write_timing_model` applies none, `make test_view_derate`); the top derates the partition views' delay arcs, but their setup and hold values at the inputs take none, so only flat timing times the partition's inputs in full (integration notes, section 10) |
 | Estimates | power, static drop and the bank paths rest on the SRAM's only view, typical (integration notes, section 11) |
-| Thin margins | hold at FF: +3.1 ps in flat timing (`top-checks3`), +6.3 ps in the partition of release 1.1 (`port-signoff5`) and +7.7 ps in main's (`port-signoff7`); both pass, with little to spare |
+| Thin margins | hold at FF: +7.7 ps in flat timing (`top-checks6`) and in the partition (`port-signoff8`); setup at SS at the top +9.6 ps (`top-signoff10`); all pass, with little to spare |
 | Capture | not timed as a mode of its own (integration notes, section 13) |
-| Mutant survivors | seven of the ten of release4's draws remain, each with a written argument that no legal input reaches it or that it changes no output (run record of the bench and mutants, section 4) |
+| Mutant survivors | seven of the ten of release 1.1's draws survive release 1.2's draws too (`port-release5`, `top-release5`): 22, 23 and 101 with a written argument that they change no output; 16, 29, 95 and 98 with one that no input within the lane protocol, the top's use of the partition and the design's assertions reaches them, and 16 and 98 are checked by no test at all (run record of the bench and mutants, section 4) |
 | Not judged | antenna (the kit has no antenna rules), frozen views and rebuilt views: the sign-off command printed each as not applicable |
