@@ -198,8 +198,8 @@ severity, the fix now in the design and the test or run that covers it.
    * - D1
      - The ISP stream fetches one bank word of each lane and sends its four
        words before it fetches the next, so a group takes 534 cycles rather
-       than 239, and the ISP stall tolerated falls from 4,914 to 4,619
-       cycles.
+       than 239 with no other request on the banks, and the ISP stall
+       tolerated falls by 295 cycles (design plan, section 2.3).
      - low
      - Not fixed. The plan gives the measured figure. The stream still runs
        at 4.3 times the payload rate.

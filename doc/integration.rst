@@ -346,6 +346,8 @@ control outputs known. A shorter reset was not simulated.
 1. Hold ``test_mode`` and ``scan_en`` at 0, start ``clk`` and ``pclk``, and
    assert ``rst_n`` and ``presetn``.
 2. Keep both asserted for at least 52 ``clk`` cycles and 5 ``pclk`` cycles.
+   The interface specification, section 7, holds every assertion of
+   ``rst_n`` in operation to the same 52 cycles.
 3. Release them in either order.
 4. Wait for ``STATUS.CORE_READY`` before any access to CTRL, SNAPSHOT or
    COUNT.

@@ -52,7 +52,8 @@ A locked lane decodes every symbol at its offset. It loses lock after
 that each hold at least one invalid code group. A disparity error alone does
 not count towards loss of lock. A comma found at another offset while locked
 is ignored. Loss of lock pulses ``evt_lock_loss`` for the lane once and
-returns the lane to the search.
+returns the lane to the search. The symbols of the word that loses lock are
+still delivered, and ABORT follows them.
 
 The running disparity starts from the polarity of the comma that gave lock
 (0011111 is RD-). A code group that is valid only for the other running
@@ -109,9 +110,10 @@ At least two COMMA symbols separate EOP from the next DESKEW. Outside a
 packet, COMMA symbols are expected, and any data symbol is ignored. The
 receiver ends the payload by count. EOP is sent but not checked. A DESKEW
 that is not followed by SOP is a header error. After a header error the
-lane ignores every symbol until the next DESKEW. A K code group inside the header or payload is counted as a code error and decodes
-as 0x00, as does an invalid code group. A header or payload byte with a code
-or disparity error is kept as decoded, so that the decoder can correct it.
+lane ignores every symbol until the next DESKEW. A K code group inside the
+header or payload is counted as a code error, though not towards loss of
+lock, and decodes as 0x00. A header or payload byte with a code or
+disparity error is kept as decoded, so that the decoder can correct it.
 
 1.5 Codewords and groups
 ------------------------
@@ -245,7 +247,8 @@ Port                        Dir    Function
 ``evt_skew_err``            out    lanes misaligned at the deskew
 ``evt_drop``                out    one group lost
 ``cfg_enable``              in     port enabled, static while running
-``cfg_err_limit[2:0]``      in     words with code errors before loss of lock
+``cfg_err_limit[2:0]``      in     words with invalid code groups before
+                                   loss of lock
 ==========================  =====  ==========================================
 
 4. Partition behaviour
@@ -285,7 +288,8 @@ all four FIFOs together, one set a cycle, only when all four are non-empty.
 It first discards, lane by lane, every entry that is not DESKEW. When all
 four heads are DESKEW, they are removed together, and the packet begins.
 Then the heads must be HEADER on all four lanes with equal N, or the packet
-is lost to a header error. Then 255 N sets of DATA entries follow.
+is lost to a header error. An ABORT in place of the header set is a header
+error. Then 255 N sets of DATA entries follow.
 
 The port aborts the packet when a head shows ABORT, when the four heads are
 not all DATA inside the payload, or on a skew error. A skew error is a FIFO
@@ -464,11 +468,11 @@ checks it.
 
 The scheduler grants the oldest queued codeword. Its choice is pipelined,
 so a codeword that arrives into an empty queue is granted about five cycles
-later. Among codewords that arrived
-in the same cycle, ports are taken in round-robin order starting after the
-port of the previous grant, and lanes of one port in ascending order. Grants
-are at least 64 cycles apart, so that the read streams reach the decoder back
-to back and never overlap. With codewords waiting, grants are exactly 64
+later. Among codewords that arrived in the same cycle, each grant takes the
+next port in round-robin order after the port of the previous grant, and
+that port's lowest queued lane, so the ports alternate codeword by codeword.
+Grants are at least 64 cycles apart, so that the read streams reach the
+decoder back to back and never overlap. With codewords waiting, grants are exactly 64
 cycles apart, which is the decoder interval ceil(255/S) at S = 4.
 
 The decoder takes each stream by count, 64 words from the cycle at which the
@@ -538,10 +542,11 @@ only. A read returns the settings in use.
 =======  ==========  ==========================================================
 Bits     Field       Function
 =======  ==========  ==========================================================
-5:0      PORT_EN     port P enabled (bit P)
+5:0      PORT_EN     port P enabled (bit P); may be set at any time, and
+                     cleared only while the port's PORT_RST is 1
 13:8     PORT_RST    port P held in reset (bit 8+P)
-18:16    ERR_LIMIT   words with code errors before loss of lock, 0 reads as 0
-                     and acts as 1
+18:16    ERR_LIMIT   words with invalid code groups before loss of lock, 0
+                     reads as 0 and acts as 1
 =======  ==========  ==========================================================
 
 The fields of STATUS are given in the table below.
@@ -561,7 +566,7 @@ for each port P.
 Bits     Field       Event
 =======  ==========  ==========================================================
 5:0      UNCORR      an uncorrectable codeword
-11:6     DROP        a group lost
+11:6     DROP        a group lost after its first DATA set
 17:12    LOCK        a lane lost lock
 23:18    HDR         a packet lost to a header error
 29:24    SKEW        a skew error
@@ -614,8 +619,8 @@ other access.
 - A write to CTRL or SNAPSHOT is passed to the ``clk`` domain by a four-phase
   request and acknowledge, both idle at 0. The access completes when the
   acknowledge arrives, which is after the ``clk`` domain has applied it. If
-  the ``clk`` domain enters reset meanwhile, the access completes with
-  ``apb_slverr``.
+  the ``clk`` domain enters reset meanwhile, the access completes as section
+  8 gives.
 - Reads of CTRL and COUNT return ``clk``-domain values directly. They are
   stable, because they change only under a request that the APB side is not
   making at the time, or under ``rst_n``.
@@ -635,7 +640,9 @@ rising level.
 =========
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
-synchronizers. The table below gives what each reset does alone.
+synchronizers. Every assertion of ``rst_n`` lasts at least 52 ``clk``
+cycles, with both clocks running. The table below gives what each reset does
+alone.
 
 ==============  ============================================================
 Reset           Effect
@@ -658,10 +665,10 @@ port reset      The port's partition is reset (section 4.7), its queued
                 their values.
 ==============  ============================================================
 
-An access in the first ``pclk`` cycle after ``presetn`` is released
-completes normally, after two wait states while the APB logic leaves its
-reset synchronizer. A lane word and a grant in the first cycle after a port's
-reset is released are handled as in normal operation.
+An access whose setup phase is in the ``pclk`` cycle in which ``presetn``
+rises completes normally after two wait states, and one a cycle later after
+one. A lane word and a grant in the first cycle after a port's reset is
+released are handled as in normal operation.
 
 8. Where requests meet
 ======================
@@ -674,8 +681,11 @@ Requests                           Outcome
 =================================  ============================================
 read stream, correction, lane      fixed priority in that order (section 4.4)
 write and ISP read on one bank
-codewords ready in one cycle       round robin over ports after the last
-                                   grant, then lane order (section 5.2)
+codewords ready in one cycle       each grant takes the next port in
+                                   round-robin order after the port of the
+                                   previous grant, and that port's lowest
+                                   queued lane, so the ports alternate
+                                   codeword by codeword (section 5.2)
 correction and ISP read of one     cannot meet: a group is read only when
 group                              corrected
 snapshot and counter increment     the snapshot takes the value before the

@@ -97,10 +97,19 @@ Group k must leave its slot before group k+4 starts, 3 x 2,295 = 6,885
 cycles after group k completed. The ISP stream reads one bank word of each
 lane at a time and sends its four words before it fetches the next, so a
 group of 239 words takes 534 cycles to read out with the ISP always ready
-(bench run ``workload``). The ISP can therefore stall for
-6,885 - 1,732 - 534 = 4,619 cycles before a group is lost, or 4,235 cycles
-at the shortest spacing. A stream that fetched ahead would take 239 cycles
-and tolerate 4,914.
+and no other request on the banks (bench run ``workload``). Lane writes,
+corrections and read streams outrank ISP reads (interface specification,
+section 4.4), and a fetch waits for the last of its four banks, so each bank
+cycle given to another request delays the read-out by one cycle at most.
+Until group k+4 starts, each bank serves at most two read streams of later
+groups (k+1 and k+2) of 64 cycles, each with at most eight read-modify-writes
+of two cycles, and in a read-out of R cycles at most R/34 + 4 lane writes
+(a four-symbol word every 34 cycles at the shortest spacing, and the four
+words of the write buffer). The longest read-out that the priorities allow
+is therefore R = 534 + 4 (2 x 80 + R/34 + 4), or 1,349 cycles, and the ISP
+can stall for 6,885 - 1,732 - 1,349 = 3,804 cycles before a group is lost,
+or 3,420 cycles at the shortest spacing. A stream that fetched ahead would
+take 239 cycles with no other request on the banks.
 
 2.4 Deskew
 ----------
