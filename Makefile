@@ -280,8 +280,9 @@ PORT_TRUNK = $(OPENROAD) -python -no_splash -exit scripts/clock_trunk_report.py 
 clock_trunk: finish
 	@$(MAKE) --no-print-directory port-clock-trunk
 
-# One corner a run, the fast corner's row then joined to the slow corner's report
-TRUNK_JOIN = awk 'FNR == NR { if ($$1 == "FF") row = $$0; next } { print } $$1 == "SS" { print row }'
+# One corner a run, each clock's fast corner row then joined to the slow
+# corner's report under that clock's row
+TRUNK_JOIN = awk 'FNR == NR { if ($$2 == "FF") row[$$1] = $$0; next } { print } $$2 == "SS" { print row[$$1] }'
 
 port-clock-trunk:
 	$(PORT_TRUNK) --limits flow/ecrx_port/clock_trunk.toml \
@@ -291,18 +292,28 @@ port-clock-trunk:
 	$(TRUNK_JOIN) $(PORT_BUILD)/clock_trunk_FF.txt $(PORT_BUILD)/clock_trunk_SS.txt > $(PORT_BUILD)/clock_trunk.txt; \
 	cat $(PORT_BUILD)/clock_trunk.txt; test $$slow -eq 0 -a $$fast -eq 0
 
-# The report must reject the partition's trunk held to the top's layers
+# The report must reject the partition's trunk held to the top's layers,
+# settings that name a clock the partition lacks, and settings in the
+# one-clock form, each for its own reason
 test_clock_trunk: finish
 	@$(MAKE) --no-print-directory port-test-clock-trunk
 
+PORT_TRUNK_CASES = top_layers:trunk.wire.of.clk.below.M6 port_extra_clock:names.pclk,.which.is.no.clock \
+                   one_clock_key:gives.no.clocks
+
 port-test-clock-trunk:
-	@if $(PORT_TRUNK) --limits tests/cases/clock_trunk/top_layers.toml --corner SS "$(TECH_LIB_SS)" \
-	     > $(PORT_BUILD)/test_clock_trunk.txt 2>&1; then \
-	  echo "test_clock_trunk: top_layers.toml passed the report"; exit 1; \
-	else \
-	  grep "FAIL" $(PORT_BUILD)/test_clock_trunk.txt; \
-	  echo "test_clock_trunk: top_layers.toml rejected as it must be"; \
-	fi
+	@for case in $(PORT_TRUNK_CASES); do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  if $(PORT_TRUNK) --limits tests/cases/clock_trunk/$$name.toml --corner SS "$(TECH_LIB_SS)" \
+	       > $(PORT_BUILD)/test_clock_trunk_$$name.txt 2>&1; then \
+	    echo "test_clock_trunk: $$name.toml passed the report"; exit 1; \
+	  elif grep "$$reason" $(PORT_BUILD)/test_clock_trunk_$$name.txt; then \
+	    echo "test_clock_trunk: $$name.toml rejected as it must be"; \
+	  else \
+	    tail -3 $(PORT_BUILD)/test_clock_trunk_$$name.txt; \
+	    echo "test_clock_trunk: $$name.toml rejected, but not for '$$reason'"; exit 1; \
+	  fi; \
+	done
 
 # Supply feed points of the sign-off drop analysis, where the top's M7
 # straps land on the partition's M6. This rewrites a block of ecrx_port.toml.
@@ -394,7 +405,7 @@ spare_coverage: finish
 	$(SPARE_CHECK) --odb $(PORT_RESULTS)/6_final.odb --trunk-clock clk --sites $(PORT_BUILD)/spares.csv
 
 top-spare-coverage: top-eco-slew
-	$(SPARE_CHECK) --odb $(TOP_FINAL)/6_final.odb --trunk-clock clk --sites $(TOP_BUILD)/spares.csv
+	$(SPARE_CHECK) --odb $(TOP_FINAL)/6_final.odb --trunk-clock clk --trunk-clock pclk --sites $(TOP_BUILD)/spares.csv
 
 # On the routed partition, with a spare tie net taken as trunk, which its own
 # wire touches

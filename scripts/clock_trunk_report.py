@@ -128,6 +128,58 @@ def latency(design, clock, corner):
 # Report
 # ==============================================================================
 
+KEYS = ("level", "clocks", "trunk_layers", "max_below_pct")
+
+
+def level_clocks(design):
+    """Clocks of the level: every clock of the constraints with a port of the
+    level as its source. A virtual clock has no source and no tree."""
+    names = split_list(tcl(design, "join [lmap clock [all_clocks] {get_name $clock}] { }"))
+    clocks = []
+    for name in names:
+        sources = tcl(design, f"join [lmap pin [get_property [get_clocks {{{name}}}] sources] "
+                              f"{{get_full_name $pin}}] {{ }}")
+        if split_list(sources):
+            clocks.append(name)
+    return clocks
+
+
+def trunk_section(design, block, level, lowest, limits, clock, sinks):
+    """Wire by layer of one clock's trunk, with its verdict"""
+    dbu = block.getDbUnitsPerMicron()
+    trunk, leaves = trunk_nets(block, clock, sinks)
+    if not trunk:
+        fail(f"{clock} has no trunk net: the port drives its sinks directly")
+    totals = {}
+    unrouted = []
+    for net in trunk:
+        lengths = wire_by_layer(net, dbu)
+        if not lengths:
+            unrouted.append(net.getName())
+            continue
+        for layer, length in lengths.items():
+            totals[layer] = totals.get(layer, 0.0) + length
+    if unrouted:
+        fail(f"{clock}: {len(unrouted)} trunk nets have no routed wire, {', '.join(unrouted[:3])} among them")
+    total = sum(totals.values())
+    below = sum(length for layer, length in totals.items() if level[layer] < lowest)
+    share = 100.0 * below / total if total else 100.0
+
+    lines = [f"Clock {clock}: trunk nets {len(trunk)}, leaf nets {len(leaves)}", "",
+             f"{'Layer':<8}{'Wire um':>12}{'Share %':>10}"]
+    for layer in sorted(totals, key=lambda name: level[name]):
+        lines.append(f"{layer:<8}{totals[layer]:>12.1f}{100.0 * totals[layer] / total:>10.1f}")
+    lines.append(f"{'Total':<8}{total:>12.1f}{100.0:>10.1f}")
+    lines.append("")
+    below_name = f"below {min(limits['trunk_layers'], key=lambda name: level[name])}"
+    verdict = "pass" if share <= limits["max_below_pct"] else "FAIL"
+    lines.append(f"Trunk wire of {clock} {below_name}: {below:.1f} um, {share:.2f}% "
+                 f"(limit {limits['max_below_pct']:.1f}%)  {verdict}")
+    if verdict == "FAIL":
+        failures.append(f"trunk wire of {clock} {below_name} is {share:.2f}%")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -145,10 +197,15 @@ def main():
         sys.exit("clock_trunk: give one --corner a run, since corners in one session mix their latencies")
 
     limits = tomllib.loads(args.limits.read_text())
-    for key in ("level", "clock", "trunk_layers", "max_below_pct"):
+    for key in KEYS:
         if key not in limits:
             sys.exit(f"clock_trunk: {args.limits} gives no {key}")
-    clock = limits["clock"]
+    unknown = sorted(set(limits) - set(KEYS))
+    if unknown:
+        sys.exit(f"clock_trunk: {args.limits} gives {', '.join(unknown)}, which the report does not read")
+    clocks = limits["clocks"]
+    if not isinstance(clocks, list) or not clocks or len(set(clocks)) != len(clocks):
+        sys.exit(f"clock_trunk: {args.limits} gives no list of distinct clocks")
 
     tech = Tech()
     design = Design(tech)
@@ -159,13 +216,24 @@ def main():
             tcl(design, f"read_liberty -corner {name} {path}")
     design.readDb(args.odb)
     block = design.getBlock()
-    dbu = block.getDbUnitsPerMicron()
     tcl(design, f"read_sdc {args.sdc}")
     tcl(design, f"read_spef {args.spef}")
     tcl(design, "set_propagated_clock [all_clocks]")
     tcl(design, "unset_timing_derate")
 
-    # Wire of the trunk by layer
+    # Every clock of the level is reported, and only those
+    defined = level_clocks(design)
+    if not defined:
+        sys.exit(f"clock_trunk: the constraints {args.sdc} define no clock with a source")
+    for name in defined:
+        if name not in clocks:
+            fail(f"clock {name} of {limits['level']} is left out of {args.limits}")
+    for name in clocks:
+        if name not in defined:
+            fail(f"{args.limits} names {name}, which is no clock of {limits['level']}")
+    reported = [name for name in clocks if name in defined]
+
+    # Wire of each trunk by layer
     routing = [layer for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
     level = {layer.getName(): layer.getRoutingLevel() for layer in routing}
     for name in limits["trunk_layers"]:
@@ -173,46 +241,23 @@ def main():
             sys.exit(f"clock_trunk: {name} is not a routing layer")
     lowest = min(level[name] for name in limits["trunk_layers"])
 
-    trunk, leaves = trunk_nets(block, clock, register_clock_pins(design))
-    if not trunk:
-        fail(f"{clock} has no trunk net: the port drives its sinks directly")
-    totals = {}
-    unrouted = []
-    for net in trunk:
-        lengths = wire_by_layer(net, dbu)
-        if not lengths:
-            unrouted.append(net.getName())
-            continue
-        for layer, length in lengths.items():
-            totals[layer] = totals.get(layer, 0.0) + length
-    if unrouted:
-        fail(f"{len(unrouted)} trunk nets have no routed wire, {', '.join(unrouted[:3])} among them")
-    total = sum(totals.values())
-    below = sum(length for layer, length in totals.items() if level[layer] < lowest)
-    share = 100.0 * below / total if total else 100.0
+    sinks = register_clock_pins(design)
+    lines = [f"Clock trunks of {limits['level']}, clocks {', '.join(reported)} "
+             f"(the constraints define {', '.join(defined)})", ""]
+    for clock in reported:
+        lines += trunk_section(design, block, level, lowest, limits, clock, sinks) + [""]
 
-    lines = [f"Clock trunk of {limits['level']}, clock {clock}", "",
-             f"Trunk nets {len(trunk)}, leaf nets {len(leaves)}", "",
-             f"{'Layer':<8}{'Wire um':>12}{'Share %':>10}"]
-    for layer in sorted(totals, key=lambda name: level[name]):
-        lines.append(f"{layer:<8}{totals[layer]:>12.1f}{100.0 * totals[layer] / total:>10.1f}")
-    lines.append(f"{'Total':<8}{total:>12.1f}{100.0:>10.1f}")
-    lines.append("")
-    below_name = f"below {min(limits['trunk_layers'], key=lambda name: level[name])}"
-    verdict = "pass" if share <= limits["max_below_pct"] else "FAIL"
-    lines.append(f"Trunk wire {below_name}: {below:.1f} um, {share:.2f}% "
-                 f"(limit {limits['max_below_pct']:.1f}%)  {verdict}")
-    if verdict == "FAIL":
-        failures.append(f"trunk wire {below_name} is {share:.2f}%")
-
-    # Skew and insertion by corner
-    lines += ["", f"{'Corner':<8}{'Insertion min ps':>18}{'Insertion max ps':>18}{'Skew ps':>10}"]
-    for corner in corners:
-        result = latency(design, clock, corner)
-        if result:
-            low, high, skew = result
-            lines.append(f"{corner:<8}{low:>18.1f}{high:>18.1f}{skew:>10.1f}")
+    # Skew and insertion by clock and corner
+    lines += [f"{'Clock':<8}{'Corner':<8}{'Insertion min ps':>18}{'Insertion max ps':>18}{'Skew ps':>10}"]
+    for clock in reported:
+        for corner in corners:
+            result = latency(design, clock, corner)
+            if result:
+                low, high, skew = result
+                lines.append(f"{clock:<8}{corner:<8}{low:>18.1f}{high:>18.1f}{skew:>10.1f}")
     lines += ["", "Latency is the rise arrival at the sinks from the clock port, without derates."]
+    if failures:
+        lines += [""] + [f"FAIL  {message}" for message in failures]
 
     text = "\n".join(lines) + "\n"
     print(text, end="")

@@ -71,7 +71,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--distance", type=float, default=DISTANCE)
     parser.add_argument("--sites", help="CSV of the clusters, for the run records")
-    parser.add_argument("--trunk-clock", help="clock port whose trunk no spare wire may touch")
+    parser.add_argument("--trunk-clock", action="append", default=[],
+                        help="clock port whose trunk no spare wire may touch; give every clock of the level")
     parser.add_argument("--trunk-net", action="append", default=[], help="a further net taken as trunk")
     parser.add_argument("--placed", action="store_true",
                         help="a database from before the clock tree, whose spare flops are not yet dont_touch")
@@ -171,9 +172,12 @@ def main():
     if args.trunk_clock or args.trunk_net:
         # A spare wire touches the trunk where one of its shapes comes within
         # the layer's minimum spacing of a trunk shape on the same layer
-        trunk = trunk_nets(block, args.trunk_clock) if args.trunk_clock else []
+        trunks = {clock: trunk_nets(block, clock) for clock in args.trunk_clock}
+        trunk = [net for nets in trunks.values() for net in nets]
         trunk += [block.findNet(name) for name in args.trunk_net]
-        if not trunk or any(net is None for net in trunk):
+        if any(not nets for nets in trunks.values()):
+            fail(f"the clock trunk of {', '.join(clock for clock, nets in trunks.items() if not nets)} has no nets")
+        elif not trunk or any(net is None for net in trunk):
             fail("the clock trunk has no nets, or a named trunk net is missing")
         else:
             spacing = {layer.getName(): layer.getSpacing() for layer in db.getTech().getLayers()}

@@ -178,7 +178,7 @@ top-cts-steps:
 top-grt: top-cts
 	@$(STAGE) top-grt --stamp $(TOP_BUILD)/grt.stamp \
 	  --inputs $(TOP_BUILD)/cts.stamp $(TOP_SETTINGS) $(TOP_BACKEND) flow/ecrx_top/global_route.tcl \
-	           flow/ecrx_top/top_trunk_route.py flow/ecrx_port/trunk_route.py \
+	           flow/ecrx_top/top_trunk_route.py flow/ecrx_port/trunk_route.py flow/ecrx_top/clock_trunk.toml \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_TRUNK_CORES)' \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-grt-steps
 
@@ -189,7 +189,7 @@ top-grt-steps:
 	  REPORT_ODB=$(TOP_RESULTS)/5_1_grt.odb REPORT_PARASITICS=global_routes
 	@grep -A12 "Final congestion report" $(TOP_BUILD)/logs/asap7/ecrx_top/base/5_1_grt.log | tail -11
 	$(OPENROAD) -python -no_splash -exit flow/ecrx_top/top_trunk_route.py --odb $(TOP_RESULTS)/5_1_grt.odb \
-	  --report $(TOP_BUILD)/reports/asap7/ecrx_top/base/5_1_trunk_drc.rpt --threads $(TOP_TRUNK_CORES) \
+	  --settings flow/ecrx_top/clock_trunk.toml --report $(TOP_BUILD)/reports/asap7/ecrx_top/base/5_1_trunk_drc.rpt --threads $(TOP_TRUNK_CORES) \
 	  > $(TOP_BUILD)/logs/asap7/ecrx_top/base/5_1_trunk.log 2>&1 \
 	  || { tail -5 $(TOP_BUILD)/logs/asap7/ecrx_top/base/5_1_trunk.log; exit 1; }
 	@grep "^trunk_route:" $(TOP_BUILD)/logs/asap7/ecrx_top/base/5_1_trunk.log
@@ -351,7 +351,7 @@ $(TOP_SLEW_RUN) ECO_TOUCHED=$(TOP_SLEW)/$(1)_touched.txt ECO_PASS=$(1) ECO_CORNE
   ECO_OUT=$(TOP_SLEW)/$(1).odb \
   $(OPENROAD) -no_splash -threads $(TOP_ECO_CORES) -exit flow/ecrx_top/eco.tcl > $(TOP_SLEW)/$(1).log 2>&1
 $(OPENROAD) -python -no_splash -exit flow/ecrx_top/trunk_shorts.py --odb $(TOP_SLEW)/$(1).odb \
-  --touched $(TOP_SLEW)/$(1)_touched.txt > $(TOP_SLEW)/$(1)_trunk_shorts.log 2>&1 || { tail -5 $(TOP_SLEW)/$(1)_trunk_shorts.log; exit 1; }
+  --settings flow/ecrx_top/clock_trunk.toml --touched $(TOP_SLEW)/$(1)_touched.txt > $(TOP_SLEW)/$(1)_trunk_shorts.log 2>&1 || { tail -5 $(TOP_SLEW)/$(1)_trunk_shorts.log; exit 1; }
 if [ -s $(TOP_SLEW)/$(1)_touched.txt ]; then \
   $(OPENROAD) -python -no_splash -exit flow/ecrx_top/eco_route.py --odb $(TOP_SLEW)/$(1).odb \
     --touched $(TOP_SLEW)/$(1)_touched.txt --out $(TOP_SLEW)/$(1)_routed.odb --report $(TOP_SLEW)/$(1)_route_drc.rpt \
@@ -368,7 +368,7 @@ top-eco-slew: top-eco
 	@$(STAGE) top-eco-slew --stamp $(TOP_BUILD)/eco_slew.stamp \
 	  --inputs $(TOP_BUILD)/eco.stamp flow/ecrx_top/eco.tcl flow/ecrx_top/eco_extract.tcl \
 	           flow/ecrx_top/eco_route.py flow/ecrx_top/eco_finish.tcl flow/ecrx_top/trunk_shorts.py \
-	           flow/ecrx_port/trunk_route.py flow/ecrx_top/layer_rc.tcl flow/ecrx_port/report_stage.tcl \
+	           flow/ecrx_port/trunk_route.py flow/ecrx_top/clock_trunk.toml flow/ecrx_top/layer_rc.tcl flow/ecrx_port/report_stage.tcl \
 	           $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_VIEWS)/ecrx_port_SS.lib $(TOP_VIEWS)/ecrx_port.gds \
 	  --outputs $(addprefix $(TOP_FINAL)/6_final,.odb .def .v .spef .gds) \
 	  --text '$(TOP_TOOLS) $(TOP_ORFS) $(TOP_SLEW_RUN) setup margin $(TOP_SLEW_SETUP_MARGIN)' \
@@ -465,6 +465,20 @@ top-clock-trunk: top-eco-slew
 	  --out $(TOP_BUILD)/clock_trunk_FF.txt > /dev/null; fast=$$?; \
 	$(TRUNK_JOIN) $(TOP_BUILD)/clock_trunk_FF.txt $(TOP_BUILD)/clock_trunk_SS.txt > $(TOP_BUILD)/clock_trunk.txt; \
 	cat $(TOP_BUILD)/clock_trunk.txt; test $$slow -eq 0 -a $$fast -eq 0
+
+# The report must reject the top's trunk settings that leave out pclk
+.PHONY: top-test-clock-trunk
+top-test-clock-trunk: top-eco-slew
+	@if $(OPENROAD) -python -no_splash -exit scripts/clock_trunk_report.py --odb $(TOP_FINAL)/6_final.odb \
+	     --spef $(TOP_FINAL)/6_final.spef --sdc constraints/ecrx_top_func.sdc \
+	     --limits tests/cases/clock_trunk/top_clk_only.toml \
+	     --corner SS "$(TECH_LIB_SS) $(TOP_VIEWS)/ecrx_port_SS.lib" > $(TOP_BUILD)/test_clock_trunk.txt 2>&1; then \
+	  echo "top-test-clock-trunk: top_clk_only.toml passed the report"; exit 1; \
+	elif grep "FAIL  clock pclk of ecrx_top is left out" $(TOP_BUILD)/test_clock_trunk.txt; then \
+	  echo "top-test-clock-trunk: top_clk_only.toml rejected as it must be"; \
+	else \
+	  tail -3 $(TOP_BUILD)/test_clock_trunk.txt; echo "top-test-clock-trunk: rejected, but not for the left-out clock"; exit 1; \
+	fi
 
 # ==============================================================================
 # Sign-off of both levels

@@ -15,6 +15,7 @@
 
 import argparse
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -73,7 +74,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, type=Path, help="routed database, rewritten in place")
     parser.add_argument("--touched", required=True, type=Path, help="touched nets; the trunk nets found are added")
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--settings", required=True, type=Path,
+                        help="clock trunk settings of the level, whose clocks' trunks are checked")
     parser.add_argument("--layers", default="M1,M2,M3,M4,M5", help="layers below the trunk layers")
     args = parser.parse_args()
 
@@ -81,9 +83,15 @@ def main():
     odb.read_db(db, str(args.odb))
     block = db.getChip().getBlock()
     layers = set(args.layers.split(","))
-    trunk = [net for net in trunk_nets(block, args.clock) if net.getWire() is not None]
-    if not trunk:
-        sys.exit(f"trunk_shorts: {args.clock} has no routed trunk net")
+    clocks = tomllib.loads(args.settings.read_text()).get("clocks")
+    if not clocks:
+        sys.exit(f"trunk_shorts: {args.settings} gives no clocks")
+    trunk = []
+    for clock in clocks:
+        routed = [net for net in trunk_nets(block, clock) if net.getWire() is not None]
+        if not routed:
+            sys.exit(f"trunk_shorts: {clock} has no routed trunk net")
+        trunk += routed
     names = {net.getName() for net in trunk}
 
     index = defaultdict(list)
