@@ -27,7 +27,9 @@ table (``runs/runs.csv``). The partition's figures come from its build with
 its trunk route (``port-final3``); the top's from its rebuild from the
 global route with its own trunk route and the repair with held nets
 (``top-eco-slew2``), run record *ecrx_top: trunk route on M6 and M7, repair
-with held nets*. Release 1.0 (commit ``391beb8``) gave the figures of the
+with held nets*, save the ``pclk`` trunk's, which come from the top built
+with that trunk on M6 and M7 (``top-trunks1``), run record *ecrx_top: the
+pclk trunk on M6 and M7*. Release 1.0 (commit ``391beb8``) gave the figures of the
 earlier top (``top-eco4``), listed in the run record *Release 1.0: make
 signoff from a clean checkout*.
 
@@ -42,6 +44,8 @@ T-SO      ``top-signoff6``: sign-off of ``ecrx_top`` on its routed repair
           other check passed
 P-CT      ``make clock_trunk`` on ``port-final3``
 T-CT      ``make top-clock-trunk`` on ``top-eco-slew2`` (``top-checks1``)
+T-CT2     ``make top-clock-trunk`` on ``top-trunks1``, the top with its
+          ``pclk`` trunk routed on M6 and M7 (``top-checks7``)
 HC        ``make handoff_check`` on the hand-off files of ``port-final3``
           and ``top-eco-slew2``, against P-SO and T-SO
 FT        ``flat-eco4``: ``make flat_timing`` on ``top-eco-slew2`` and
@@ -225,7 +229,7 @@ Level          Clock   Corner  Min    Max    Mean   Skew   Run
 ``ecrx_top``   pclk    FF      77.9   117.5  83.4   39.6   T-SO
 =============  ======  ======  =====  =====  =====  =====  =====
 
-The clock trunk reports give the rise arrival at the sinks of ``clk``
+The clock trunk reports give the rise arrival at the sinks of each clock
 without derates, at SS and FF only, each corner timed in a session of its
 own, in the table below. At the top the sinks include the partitions'
 ``clk`` pins, which the tree drives about one partition insertion delay
@@ -233,14 +237,16 @@ ahead of the top's registers, so that the partitions' flops and the top's
 registers are balanced; the top's spread in this table is mostly that
 offset.
 
-=============  ======  =====  =====  =====  =====
-Level          Corner  Min    Max    Skew   Run
-=============  ======  =====  =====  =====  =====
-``ecrx_port``  SS      188.4  223.0  34.6   P-CT
-``ecrx_port``  FF      111.7  130.9  19.2   P-CT
-``ecrx_top``   SS      212.7  530.4  317.8  T-CT
-``ecrx_top``   FF      130.5  332.5  202.1  T-CT
-=============  ======  =====  =====  =====  =====
+=============  ======  ======  =====  =====  =====  =====
+Level          Clock   Corner  Min    Max    Skew   Run
+=============  ======  ======  =====  =====  =====  =====
+``ecrx_port``  clk     SS      188.4  223.0  34.6   P-CT
+``ecrx_port``  clk     FF      111.7  130.9  19.2   P-CT
+``ecrx_top``   clk     SS      212.7  530.4  317.8  T-CT
+``ecrx_top``   clk     FF      130.5  332.5  202.1  T-CT
+``ecrx_top``   pclk    SS      119.4  170.6  51.2   T-CT2
+``ecrx_top``   pclk    FF      73.1   104.0  30.9   T-CT2
+=============  ======  ======  =====  =====  =====  =====
 
 The top's registers in these tables are its own. The spread of ``pclk``
 at the top comes from the synchronizers of the partitions' hold signals,

@@ -284,13 +284,15 @@ channel.
 ``clk`` enters on the south edge in the middle channel. At the top, a trunk on
 M6 and M7 runs north up that channel and then east and west above the
 partitions, with one branch to each partition's ``clk`` pin and one to the
-decoder's tree. Inside a partition, the trunk from ``clk`` to the last-level
-buffers runs on M5 and M6. At each level, at most 5% of trunk wire lies
-below those layers. Each level's trunk is routed alone after the global
-route, ahead of the signal nets, and kept as fixed wire: the partition's
-with M2 to M4 closed outside windows around its pins, the top's after a
-global route of its own on M6 and M7 whose guides below M6 are cut to such
-windows. The top's tree is balanced to the partitions' insertion delay.
+decoder's tree. ``pclk`` enters on the west edge, and its trunk, from the
+pin to the last-level buffers of the stock tree, runs on M6 and M7 as well.
+Inside a partition, the trunk from ``clk`` to the last-level buffers runs on
+M5 and M6. At each level, at most 5% of each clock's trunk wire lies below
+those layers. Each level's trunks are routed alone after the global route,
+ahead of the signal nets, and kept as fixed wire: the partition's with M2
+to M4 closed outside windows around its pins, the top's two together after
+a global route of their own on M6 and M7 whose guides below M6 are cut to
+such windows. The top's tree is balanced to the partitions' insertion delay.
 SRAM clock pins hang on the register tree.
 
 Every clock pin must see at most 60 ps of transition at SS, which the

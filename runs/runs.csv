@@ -133,3 +133,8 @@ top-checks6,ecrx_top,checks,30.1,0.0,7.7,,,,"top checks in release5: flat_timing
 top-release5,ecrx_top,release,9.6,0.0,10.0,,0,7520.4,"signoff run signoff/ecrx_top.toml --release -j 8 on release5's top (798c998), 10:40:17 to 11:27:32 UTC beside the top checks: SIGNOFF PASS ecrx_top: 30 passed; survivors 23, 29, 101"
 release6,both,release,,,,,,,"clone of release5 fast-forwarded to 5298282 (Liberty lists in the first make), make signoff 11:30:22 to 12:26:12 UTC: every stage current, exit status 0; SIGNOFF PASS ecrx_port 29 passed and ecrx_top 30 passed with record judged; every project check passed, the partition's clock_slew 5,855 pins at 60 ps or less"
 handoff6,both,handoff,9.6,,10.0,,,,"make handoff after release6 on 5298282, 7 min, exit 0: view check PASS on both levels, keep-out check PASS on the top's LEF and GDS; manifests name 5298282 with no local change"
+port-signoff9,ecrx_port,signoff,38.0,0.0,7.7,,0,3799.2,"signoff run signoff/ecrx_port.toml -j 4 on the partition built again from an empty build at f2360b5 on a new machine (stages and views as release 1.2): SIGNOFF PASS ecrx_port: 29 passed (record judged); figures equal to port-signoff8; make clock_trunk 63.4 um, 2.98% below M5, skew 47.3 SS / 24.9 FF"
+top-trunks1,ecrx_top,eco_slew,9.7,0.0,10.0,0,,7520.5,"top built from synthesis at f2360b5 with the clk and pclk trunks routed together on M6-M7 ahead of the signal nets: trunk route 219 clk and 6 pclk nets, 7,667.8 um fixed, 0 violations; grt SS +1.6; finish SS +19.2, hold +23.8 SS / +6.1 FF; repair 1,539 touched nets, SS -4.1; slew stage SS +9.7, hold +24.6 SS / +10.0 FF; stage times grt 2,172 s, route 1,513 s, eco 4,489 s, eco_slew 1,098 s"
+top-record3,ecrx_top,signoff,9.7,0.0,10.0,,0,7520.5,"signoff run signoff/ecrx_top.toml -j 10 --record on top-trunks1, 03:14 to 03:47:52 UTC: SIGNOFF PASS ecrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; hold +24.6 SS, +10.0 FF; shift +2.97 ns; clock slew TT 38.6 ps; skew 76.2 ps; port skew 23.2 ps; drop 0.64%; 184.0 mW; 53,994 cells; 0 judged DRC (409,710 stock); LVS clean; mutants 93.3/95.0, survivors 23, 29, 101"
+top-checks7,ecrx_top,checks,30.4,0.0,7.7,,,,"top checks on top-trunks1: trunk clk 4.20% (311.5 of 7,412.2 um) and pclk 2.57% (7.9 of 308.0 um) below M6, both pass; top-test-clock-trunk rejects top_clk_only.toml (pclk left out); flat_timing PASS (func SS +30.4, hold +24.6; FF hold +7.7; shift SS +2,581.9); wire comparison PASS (0 of 53,109 untouched changed, 748 touched, 763 new); clock_slew 9,478 pins; spare_coverage PASS 24.3 um, clear of 225 trunk nets of both clocks; check_top_floorplan met; SLVT 18.5%/27.4%; reset_sim 33 known; scan flush 29 chains 36,436"
+handoff7,both,handoff,9.7,,10.0,,,,"make handoff on port-signoff9 and top-record3 (top-trunks1), 03:50 to 03:58:05 UTC, exit 0: view check PASS on both levels (every figure equal, 0.0 ps), keep-out check PASS on the top's LEF and GDS; manifests name f2360b5-dirty (the records not yet committed)"

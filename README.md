@@ -19,6 +19,21 @@ in `doc/integration.rst`.
 
 ## Status
 
+Main after release 1.2 routes the top's `pclk` trunk on M6 and M7 with the
+`clk` trunk, ahead of the signal nets, and its trunk report, route and
+checks take every clock of a level, where release 1.2 named `clk` alone and
+never measured `pclk` (run record *ecrx_top: the pclk trunk on M6 and M7*).
+The top was laid out again from synthesis at `f2360b5` (`top-trunks1`):
+`pclk` has 2.57% of its trunk wire below M6 and `clk` 4.20%, and the top's
+sign-off passed with the figures that `runs/signoff.csv` now records
+(`top-record3`, `SIGNOFF PASS ecrx_top: 29 passed`), as did every top check,
+flat timing included (`top-checks7`), and `make handoff` passed both view
+checks and the keep-out check (`handoff7`). The partition, built again on the same
+machine from the same files, gave release 1.2's figures and passed its
+sign-off with `record` judged (`port-signoff9`). No `make signoff` of this
+state from an empty `build/` in a clean clone, and no release bar, has run
+on it (*Open items*).
+
 Release 1.2 is commit `5298282`; its records are in the commits after it. Against release 1.1 it adds spare cells at
 both levels (section *Spare cells* below), the top's abstract with the
 northeast keep-out open and the L-shaped footprint on an OVERLAP layer, a
@@ -59,44 +74,45 @@ Release 1.0 (`391beb8`, `release1`) was not signed off: the top's clock
 trunk share (15.12% below M6) and the routed repair's wire comparison
 failed there.
 
-The figures below come from `release5`, under the names that
-`runs/runs.csv` gives its parts: the partition's sign-off `port-signoff8`,
-the top's sign-off `top-signoff10` and the top checks `top-checks6`, save
-the partition's clock transition at SS, from `release6`.
-`runs/signoff.csv` holds the figures of the record runs `port-record3` and
-`top-record2`, which both sign-off runs of `release5` matched.
+The figures below come from the build of main on this machine: the
+partition's sign-off `port-signoff9` (equal to `port-signoff8` of
+`release5`), the top's sign-off `top-record3` and the top checks
+`top-checks7`, save the partition's project checks, from `release5` and
+`release6`, whose partition the build reproduced (trunk, floorplan and
+sign-off figures equal). `runs/signoff.csv` holds the figures of the record
+runs `port-record3` and `top-record3`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +38.0 ps; top: +9.6 ps; flat: +30.1 ps | `port-signoff8`, `top-signoff10`, `top-checks6` |
-| Hold at SS and FF | no negative slack | partition: +26.4 ps at SS, +7.7 ps at FF; top: +24.7 ps at SS, +10.0 ps at FF in both modes; flat: +24.7 ps at SS, +7.7 ps at FF | `port-signoff8`, `top-signoff10`, `top-checks6` |
-| Scan shift at 100 MHz | 10 ns | partition: setup +3.72 ns; top: +2.97 ns; flat: +2.58 ns, scan enable included | `port-signoff8`, `top-signoff10`, `top-checks6` |
-| Clock slew at registers (TT) | 60 ps | partition: 30.3 ps; top: 38.6 ps | `port-signoff8`, `top-signoff10` |
-| Clock transition at SS | 60 ps | partition: 5,855 clock pins at 60 ps or less; top: 9,478 | `release6`, `top-checks6` |
-| Data slew | 110 ps | partition: no violation; top: no violation | `port-signoff8`, `top-signoff10` |
+| Core clock at SS, 0.63 V, 100 C, with derates | 964.5 ps | partition: setup slack +38.0 ps; top: +9.7 ps; flat: +30.4 ps | `port-signoff9`, `top-record3`, `top-checks7` |
+| Hold at SS and FF | no negative slack | partition: +26.4 ps at SS, +7.7 ps at FF; top: +24.6 ps at SS, +10.0 ps at FF in both modes; flat: +24.6 ps at SS, +7.7 ps at FF | `port-signoff9`, `top-record3`, `top-checks7` |
+| Scan shift at 100 MHz | 10 ns | partition: setup +3.72 ns; top: +2.97 ns; flat: +2.58 ns, scan enable included | `port-signoff9`, `top-record3`, `top-checks7` |
+| Clock slew at registers (TT) | 60 ps | partition: 30.3 ps; top: 38.6 ps | `port-signoff9`, `top-record3` |
+| Clock transition at SS | 60 ps | partition: 5,855 clock pins at 60 ps or less; top: 9,478 | `release6`, `top-checks7` |
+| Data slew | 110 ps | partition: no violation; top: no violation | `port-signoff9`, `top-record3` |
 | Clock trunk wire below M5 (partition) | at most 5% | 2.98%, the trunk routed ahead of the signal nets | `make clock_trunk` in `release5` |
-| Clock trunk wire below M6 (top) | at most 5% | 4.20%, the trunk routed ahead of the signal nets | `make top-clock-trunk` in `top-checks6` |
-| SLVT share | at most 32% | partition 18.5%, top 27.4% | `make slvt` in `top-checks6` |
-| Starting utilization (partition) | 52% | 52.4% with 36.7 um2 of spares, 55.7% after routing | `make check_floorplan` in `release5`, `port-signoff8` |
-| Keep-out gap under the northeast corner | at least 20 um | 21.1 um; the top's abstract leaves the keep-out open | `make check_floorplan` in `release5`, `make handoff` |
-| Channels between partitions | at most 12 um | 11.934 um each | `make check_top_floorplan` in `top-checks6` |
-| Routing layers | partition M1-M6, top M1-M7 | partition routed with no marker; top routed with no marker | `port-signoff8`, `top-signoff10` |
-| Static IR drop | partition 1.2%, top 0.8% | partition 0.81% VDD, 0.82% VSS; top 0.64% (worst rail) | `port-signoff8`, `top-signoff10` |
-| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 0 judged markers (besides 409,708 in the rules that stock blocks break too), LVS traced clean | `port-signoff8`, `top-signoff10` |
-| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists; the spare flops in none | `release5`, `top-checks6` |
-| Control outputs after reset | none unknown | 33 of 33 known | `top-checks6` |
-| Routed repair's untouched nets | keep their wires | 0 of 53,111 moved; 746 touched nets routed again, 761 new | `top-checks6` |
-| Spare cells | about 1% of each level's cell area, every register within 30 um of a cluster | partition 0.97%, 24.1 um; top 0.98%, 24.3 um | `release5`, `top-checks6` |
-| Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-signoff10` |
-| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 13 and 20 | `top-signoff10`, `port-signoff8` |
-| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-signoff10` |
-| Mutants | 85% and 70% | partition 93.3% and 90.0%; top 93.3% and 95.0% | `port-signoff8`, `top-signoff10` |
-| Power | reported, no limit | partition 28.99 mW; top 184.0 mW with its six partitions | `port-signoff8`, `top-signoff10` |
-| Cells | plan: 22,000 a partition, 24,000 top | 25,745 a partition, 53,992 top (after the routed repair) | `port-signoff8`, `top-signoff10` |
+| Clock trunk wire below M6 (top), each clock | at most 5% | `clk` 4.20% (311.5 of 7,412.2 um), `pclk` 2.57% (7.9 of 308.0 um), both trunks routed ahead of the signal nets | `make top-clock-trunk` in `top-checks7` |
+| SLVT share | at most 32% | partition 18.5%, top 27.4% | `make slvt` in `top-checks7` |
+| Starting utilization (partition) | 52% | 52.4% with 36.7 um2 of spares, 55.7% after routing | `make check_floorplan` in `release5`, `port-signoff9` |
+| Keep-out gap under the northeast corner | at least 20 um | 21.1 um; the top's abstract leaves the keep-out open | `make check_floorplan` in `release5`, `make handoff` (`handoff7`) |
+| Channels between partitions | at most 12 um | 11.934 um each | `make check_top_floorplan` in `top-checks7` |
+| Routing layers | partition M1-M6, top M1-M7 | partition routed with no marker; top routed with no marker | `port-signoff9`, `top-record3` |
+| Static IR drop | partition 1.2%, top 0.8% | partition 0.81% VDD, 0.82% VSS; top 0.64% (worst rail) | `port-signoff9`, `top-record3` |
+| DRC and LVS | no marker beyond a stock block's | partition 0 and clean; top 0 judged markers (besides 409,710 in the rules that stock blocks break too), LVS traced clean | `port-signoff9`, `top-record3` |
+| Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists; the spare flops in none | `release5`, `top-checks7` |
+| Control outputs after reset | none unknown | 33 of 33 known | `top-checks7` |
+| Routed repair's untouched nets | keep their wires | 0 of 53,109 moved | `top-checks7` |
+| Spare cells | about 1% of each level's cell area, every register within 30 um of a cluster | partition 0.97%, 24.1 um; top 0.98%, 24.3 um | `release5`, `top-checks7` |
+| Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-record3` |
+| Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 13 and 20 | `top-record3`, `port-signoff9` |
+| Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-record3` |
+| Mutants | 85% and 70% | partition 93.3% and 90.0%; top 93.3% and 95.0% | `port-signoff9`, `top-record3` |
+| Power | reported, no limit | partition 28.99 mW; top 184.0 mW with its six partitions | `port-signoff9`, `top-record3` |
+| Cells | plan: 22,000 a partition, 24,000 top | 25,745 a partition, 53,994 top (after the routed repair) | `port-signoff9`, `top-record3` |
 
 | Closed | Open |
 |---|---|
-| both levels through the sign-off command from an empty `build/` in a clean clone, with `record` judged (`release5`); the release bars of both levels (`port-release5`, `top-release5`); every project check, the partition's clock transition at SS on the same databases under the fixed Makefile (`release6`); `make handoff` with both view checks, the keep-out check and manifests of the clean commit (`handoff6`); flat timing in both modes at SS and FF; clock transition at SS at both levels; spare cells at both levels | a `make signoff` of the fixed commit from an empty `build/`; the notes under *Open items* below |
+| both levels through the sign-off command from an empty `build/` in a clean clone, with `record` judged (`release5`); the release bars of both levels (`port-release5`, `top-release5`); every project check, the partition's clock transition at SS on the same databases under the fixed Makefile (`release6`); `make handoff` with both view checks, the keep-out check and manifests of the clean commit (`handoff6`); flat timing in both modes at SS and FF; clock transition at SS at both levels; spare cells at both levels; on main, the `pclk` trunk on M6 and M7 with the top's sign-off, checks and hand-off again (`top-record3`, `top-checks7`, `handoff7`) | a `make signoff` of main from an empty `build/` in a clean clone and the release bars on it; the notes under *Open items* below |
 
 ## Spare cells
 
@@ -150,7 +166,7 @@ machine image.
 | `make tech` | derate and limit file and Liberty copies in `build/tech/` |
 | `make synth floorplan place cts grt route finish` | partition stages, each redone when its inputs' content changes |
 | `make views` | partition hand-off views: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | top stages; `top-grt` ends with the clock trunk's own route on M6 and M7 (`top_trunk_route.py`), kept as fixed wire |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-finish` | top stages; `top-grt` ends with the own route of the `clk` and `pclk` trunks on M6 and M7 (`top_trunk_route.py`), kept as fixed wire |
 | `make top-eco` | repair of hold, slew and port buffers on the finished top, one mode and corner a session; the changed nets are routed with every other net held as special wires (`eco_route.py`) |
 | `make top-eco-slew` | a last slew round on the repair's extracted parasitics, then a setup round in the func mode at SS on the slew round's routed and extracted result, each with every trunk net whose fixed wire touches another net's shape routed again (`trunk_shorts.py`), routed the same way; its result, the flow variant `eco_slew`, is what the hand-off, the checks and sign-off read |
 | `make top-eco-wires` | the routed repair's wire comparison: every net that the two repair stages did not touch must keep its wires (failing case `make test_wire_digest`) |
@@ -158,11 +174,11 @@ machine image.
 | `make handoff` | both levels' views, collected with a manifest into `build/handoff/`, and timed again against sign-off (`make handoff_check`, failing case `make test_handoff_check`) |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make signoff-record` | the sign-off command on each level with `--record`, which rewrites `runs/signoff.csv`; run once on the closing databases and committed ahead of a release commit |
-| `make spare_coverage top-spare-coverage` | spare clusters whole, on their own ties, clear of the keep-out, the channels and the clock trunk, and every register within 30 um of one, on each routed level (failing cases `make test_spare_coverage test_spare_coverage_routed`) |
+| `make spare_coverage top-spare-coverage` | spare clusters whole, on their own ties, clear of the keep-out, the channels and the clock trunks, and every register within 30 um of one, on each routed level (failing cases `make test_spare_coverage test_spare_coverage_routed`) |
 | `make clock_slew top-clock-slew` | every clock pin against 60 ps at SS on each routed level (failing case `make test_clock_slew`) |
 | `make test_view_derate` | a flop and two buffers written by `write_timing_model` with and without the derates: the models must be equal, since the top derates the views' arcs (failing case inside: the derated model scaled by 1.092) |
 | `make check_abstract_keepout keepout_placement` | the top's abstract and GDS against the keep-out, and a stand-in macro placed in the corner beside the block (failing cases `make test_check_abstract_keepout`) |
-| `make clock_trunk top-clock-trunk` | clock trunk wire by layer, skew and insertion of each level |
+| `make clock_trunk top-clock-trunk` | clock trunk wire by layer, skew and insertion of every clock of each level, each clock against the limit; fails on a clock of the level that the settings leave out (failing cases `make test_clock_trunk top-test-clock-trunk`) |
 | `make slvt check_floorplan check_top_floorplan` | SLVT share, and the floorplan and scan targets of each level |
 | `make check_top_global_place` | the top's floorplan and scan targets on its global placement, as CI runs them |
 | `make scan_flush scan_flush_top reset_sim flat_timing` | scan shift through every chain, four-state reset simulation, flat timing of the top with its partitions |
@@ -179,12 +195,13 @@ folder elsewhere.
 
 | Item | State |
 |---|---|
+| Main after release 1.2 | the top was laid out again with the `pclk` trunk on M6 and M7 (`top-trunks1`) and passed its sign-off and every top check (`top-record3`, `top-checks7`); no `make signoff` of main from an empty `build/` in a clean clone and no release bar has run on it, and the partition's checks other than its trunk report were not run again on this build, whose partition reproduced release 1.2's |
 | Release 1.2 from an empty `build/` | `release5` (clean clone of `798c998`, every stage built) ended with exit status 2: the partition's `clock_slew` got no Liberty files in the first make of an empty `build/`; `5298282` fixes the Makefile, and its `make signoff` passed on `release5`'s databases (`release6`), but no `make signoff` of the fixed commit from an empty `build/` has run (about 4 h 50 min) |
 | Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; release 1.2 meets it at both levels (5,855 and 9,478 clock pins at 60 ps or less, `release6`, `top-checks6`) |
 | Hand-off manifests of release 1.1 | name the commit as `efe8777...-dirty`, because the release run's `--record` changed `runs/signoff.csv`; `make signoff` no longer records, `make signoff-record` does |
 | Views and derates | the Liberty views of both levels carry no derate (`write_timing_model` applies none, `make test_view_derate`); the top derates the partition views' delay arcs, but their setup and hold values at the inputs take none, so only flat timing times the partition's inputs in full (integration notes, section 10) |
 | Estimates | power, static drop and the bank paths rest on the SRAM's only view, typical (integration notes, section 11) |
-| Thin margins | hold at FF: +7.7 ps in flat timing (`top-checks6`) and in the partition (`port-signoff8`); setup at SS at the top +9.6 ps (`top-signoff10`); all pass, with little to spare |
+| Thin margins | hold at FF: +7.7 ps in flat timing (`top-checks7`) and in the partition (`port-signoff9`); setup at SS at the top +9.7 ps (`top-record3`); all pass, with little to spare |
 | Capture | not timed as a mode of its own (integration notes, section 13) |
 | Mutant survivors | seven of the ten of release 1.1's draws survive release 1.2's draws too (`port-release5`, `top-release5`): 22, 23 and 101 with a written argument that they change no output; 16, 29, 95 and 98 with one that no input within the lane protocol, the top's use of the partition and the design's assertions reaches them, and 16 and 98 are checked by no test at all (run record of the bench and mutants, section 4) |
 | Not judged | antenna (the kit has no antenna rules), frozen views and rebuilt views: the sign-off command printed each as not applicable |
