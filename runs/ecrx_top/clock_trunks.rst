@@ -195,12 +195,18 @@ as before (2.98% below M5). The layout run changed the top's layout from
 release 1.2's; no ECO script or metal patch was written for it, and none
 that the flow had before became unneeded.
 
+The partition's own checks ran on this machine's build after the records
+above (``port-checks3``, ``make -k spare_coverage
+test_spare_coverage_routed check_floorplan scan_flush clock_slew``, exit
+status 0): ``spare_coverage`` PASS, farthest of 4,828 registers 24.1 um
+from its cluster, with the changed ``--trunk-clock`` option;
+its failing case rejected (``1 spare nets touch the clock trunk``);
+``check_floorplan`` all targets met; ``scan_flush`` PASS, 4 chains of 4,828
+scan flops; ``clock_slew`` PASS, 5,855 clock pins at 60 ps or less. All
+equal release 1.2's figures.
+
 Not run on this state: a ``make signoff`` from an empty ``build/`` in a
-clean clone, and the release bars (``--release``) of either level. The
-partition's own project checks other than its trunk report
-(``check_floorplan``, ``scan_flush``, ``spare_coverage``, ``clock_slew``)
-were not run again on this machine; its stages and views are those of
-release 1.2 and its sign-off figures equal them.
+clean clone, and the release bars (``--release``) of either level.
 
 The trunk route and the report define the trunk differently: the route
 takes the nets from the port whose every load drives a clock net, and

@@ -30,7 +30,8 @@ sign-off passed with the figures that `runs/signoff.csv` now records
 flat timing included (`top-checks7`), and `make handoff` passed both view
 checks and the keep-out check (`handoff7`). The partition, built again on the same
 machine from the same files, gave release 1.2's figures and passed its
-sign-off with `record` judged (`port-signoff9`). No `make signoff` of this
+sign-off with `record` judged (`port-signoff9`) and its own checks
+(`port-checks3`). No `make signoff` of this
 state from an empty `build/` in a clean clone, and no release bar, has run
 on it (*Open items*).
 
@@ -77,9 +78,9 @@ failed there.
 The figures below come from the build of main on this machine: the
 partition's sign-off `port-signoff9` (equal to `port-signoff8` of
 `release5`), the top's sign-off `top-record3` and the top checks
-`top-checks7`, save the partition's project checks, from `release5` and
-`release6`, whose partition the build reproduced (trunk, floorplan and
-sign-off figures equal). `runs/signoff.csv` holds the figures of the record
+`top-checks7`, and the partition's own checks `port-checks3`, save the
+partition's scan order and trunk figure, from `release5`, which this build
+reproduced. `runs/signoff.csv` holds the figures of the record
 runs `port-record3` and `top-record3`.
 
 | Target | Specification | Measured | Run |
@@ -88,12 +89,12 @@ runs `port-record3` and `top-record3`.
 | Hold at SS and FF | no negative slack | partition: +26.4 ps at SS, +7.7 ps at FF; top: +24.6 ps at SS, +10.0 ps at FF in both modes; flat: +24.6 ps at SS, +7.7 ps at FF | `port-signoff9`, `top-record3`, `top-checks7` |
 | Scan shift at 100 MHz | 10 ns | partition: setup +3.72 ns; top: +2.97 ns; flat: +2.58 ns, scan enable included | `port-signoff9`, `top-record3`, `top-checks7` |
 | Clock slew at registers (TT) | 60 ps | partition: 30.3 ps; top: 38.6 ps | `port-signoff9`, `top-record3` |
-| Clock transition at SS | 60 ps | partition: 5,855 clock pins at 60 ps or less; top: 9,478 | `release6`, `top-checks7` |
+| Clock transition at SS | 60 ps | partition: 5,855 clock pins at 60 ps or less; top: 9,478 | `port-checks3`, `top-checks7` |
 | Data slew | 110 ps | partition: no violation; top: no violation | `port-signoff9`, `top-record3` |
 | Clock trunk wire below M5 (partition) | at most 5% | 2.98%, the trunk routed ahead of the signal nets | `make clock_trunk` in `release5` |
 | Clock trunk wire below M6 (top), each clock | at most 5% | `clk` 4.20% (311.5 of 7,412.2 um), `pclk` 2.57% (7.9 of 308.0 um), both trunks routed ahead of the signal nets | `make top-clock-trunk` in `top-checks7` |
 | SLVT share | at most 32% | partition 18.5%, top 27.4% | `make slvt` in `top-checks7` |
-| Starting utilization (partition) | 52% | 52.4% with 36.7 um2 of spares, 55.7% after routing | `make check_floorplan` in `release5`, `port-signoff9` |
+| Starting utilization (partition) | 52% | 52.4% with 36.7 um2 of spares, 55.7% after routing | `make check_floorplan` in `port-checks3`, `port-signoff9` |
 | Keep-out gap under the northeast corner | at least 20 um | 21.1 um; the top's abstract leaves the keep-out open | `make check_floorplan` in `release5`, `make handoff` (`handoff7`) |
 | Channels between partitions | at most 12 um | 11.934 um each | `make check_top_floorplan` in `top-checks7` |
 | Routing layers | partition M1-M6, top M1-M7 | partition routed with no marker; top routed with no marker | `port-signoff9`, `top-record3` |
@@ -102,7 +103,7 @@ runs `port-record3` and `top-record3`.
 | Scan chains | 4 a partition, 4 on `clk` and 1 on `pclk` at the top | 4 of 1,207 flops, in clock-leaf order; 29 chains of 36,436 flops shift through the final netlists; the spare flops in none | `release5`, `top-checks7` |
 | Control outputs after reset | none unknown | 33 of 33 known | `top-checks7` |
 | Routed repair's untouched nets | keep their wires | 0 of 53,109 moved | `top-checks7` |
-| Spare cells | about 1% of each level's cell area, every register within 30 um of a cluster | partition 0.97%, 24.1 um; top 0.98%, 24.3 um | `release5`, `top-checks7` |
+| Spare cells | about 1% of each level's cell area, every register within 30 um of a cluster | partition 0.97%, 24.1 um; top 0.98%, 24.3 um | `port-checks3`, `top-checks7` |
 | Decoder interval | at most 85 cycles (goal) | 64 cycles | bench run `workload` in `top-record3` |
 | Bench and gate-level runs | every run passes | top 14 bench items, 20 gate-level runs; partition 13 and 20 | `top-record3`, `port-signoff9` |
 | Coverage (top bench) | 90% of lines and branches | 99.3% and 97.6%, no exclusion | `top-record3` |
@@ -195,7 +196,7 @@ folder elsewhere.
 
 | Item | State |
 |---|---|
-| Main after release 1.2 | the top was laid out again with the `pclk` trunk on M6 and M7 (`top-trunks1`) and passed its sign-off and every top check (`top-record3`, `top-checks7`); no `make signoff` of main from an empty `build/` in a clean clone and no release bar has run on it, and the partition's checks other than its trunk report were not run again on this build, whose partition reproduced release 1.2's |
+| Main after release 1.2 | the top was laid out again with the `pclk` trunk on M6 and M7 (`top-trunks1`) and passed its sign-off and every top check (`top-record3`, `top-checks7`); no `make signoff` of main from an empty `build/` in a clean clone and no release bar has run on it |
 | Release 1.2 from an empty `build/` | `release5` (clean clone of `798c998`, every stage built) ended with exit status 2: the partition's `clock_slew` got no Liberty files in the first make of an empty `build/`; `5298282` fixes the Makefile, and its `make signoff` passed on `release5`'s databases (`release6`), but no `make signoff` of the fixed commit from an empty `build/` has run (about 4 h 50 min) |
 | Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; release 1.2 meets it at both levels (5,855 and 9,478 clock pins at 60 ps or less, `release6`, `top-checks6`) |
 | Hand-off manifests of release 1.1 | name the commit as `efe8777...-dirty`, because the release run's `--record` changed `runs/signoff.csv`; `make signoff` no longer records, `make signoff-record` does |
