@@ -110,10 +110,11 @@ At least two COMMA symbols separate EOP from the next DESKEW. Outside a
 packet, COMMA symbols are expected, and any data symbol is ignored. The
 receiver ends the payload by count. EOP is sent but not checked. A DESKEW
 that is not followed by SOP is a header error. After a header error the
-lane ignores every symbol until the next DESKEW. A K code group inside the
-header or payload is counted as a code error, though not towards loss of
-lock, and decodes as 0x00. A header or payload byte with a code or
-disparity error is kept as decoded, so that the decoder can correct it.
+lane ignores every symbol until the next DESKEW. A control code of the table
+in section 1.3 inside the header or payload is counted as a code error,
+though not towards loss of lock, and decodes as 0x00. A header or payload
+byte with a code or disparity error is kept as decoded, so that the decoder
+can correct it.
 
 1.5 Codewords and groups
 ------------------------
