@@ -22,34 +22,27 @@ to place, connect, time, power and test the block.
 ==========================
 
 Every measured figure in these notes names the run that made it, by the
-short names in the table below, which also give the run's name in the runs
-table (``runs/runs.csv``). The partition's figures come from its build with
-its trunk route (``port-final3``); the top's from its rebuild from the
-global route with its own trunk route and the repair with held nets
-(``top-eco-slew2``), run record *ecrx_top: trunk route on M6 and M7, repair
-with held nets*, save the ``pclk`` trunk's, which come from the top built
-with that trunk on M6 and M7 (``top-trunks1``), run record *ecrx_top: the
-pclk trunk on M6 and M7*. Release 1.0 (commit ``391beb8``) gave the figures of the
-earlier top (``top-eco4``), listed in the run record *Release 1.0: make
-signoff from a clean checkout*.
+short names in the table below or by its name in the runs table
+(``runs/runs.csv``). They describe the current state: the partition of
+release 1.2, built again from committed files at ``f2360b5``, and the top
+laid out from synthesis with the ``clk`` and ``pclk`` trunks routed on M6
+and M7 (``top-trunks1``, run record *ecrx_top: the pclk trunk on M6 and
+M7*).
 
 ========  ======================================================================
 Run       What it is
 ========  ======================================================================
-P-SO      ``port-signoff4``: sign-off of ``ecrx_port`` on its routed
-          database ``port-final3``, ``signoff`` 1.6d, SIGNOFF PASS
-T-SO      ``top-signoff6``: sign-off of ``ecrx_top`` on its routed repair
-          ``top-eco-slew2``, with the partition's views, ``signoff`` 1.6d,
-          SIGNOFF FAIL on its routing and DRC checks (section 13), every
-          other check passed
-P-CT      ``make clock_trunk`` on ``port-final3``
-T-CT      ``make top-clock-trunk`` on ``top-eco-slew2`` (``top-checks1``)
-T-CT2     ``make top-clock-trunk`` on ``top-trunks1``, the top with its
-          ``pclk`` trunk routed on M6 and M7 (``top-checks7``)
-HC        ``make handoff_check`` on the hand-off files of ``port-final3``
-          and ``top-eco-slew2``, against P-SO and T-SO
-FT        ``flat-eco4``: ``make flat_timing`` on ``top-eco-slew2`` and
-          ``port-final3`` (``top-checks1``)
+P-SO      ``port-signoff9``: sign-off of ``ecrx_port`` on its routed
+          database, ``signoff`` 1.6d, SIGNOFF PASS
+T-SO      ``top-record3``: sign-off of ``ecrx_top`` on its routed repair
+          ``top-trunks1``, with the partition's views, ``signoff`` 1.6d,
+          SIGNOFF PASS
+P-CT      ``make clock_trunk`` on P-SO's partition
+T-CT      ``make top-clock-trunk`` on ``top-trunks1`` (``top-checks7``)
+HC        ``make handoff`` on P-SO's partition and T-SO's top
+          (``handoff7``), view check against P-SO and T-SO
+FT        ``make flat_timing`` on ``top-trunks1`` and P-SO's partition
+          (``top-checks7``)
 ========  ======================================================================
 
 2. Hand-off files
@@ -178,8 +171,9 @@ over an abstract that blocked the whole outline. In run ``keepout1`` (run
 record *ecrx_top: keep-out cut out of the abstract*),
 ``check_abstract_keepout`` found no metal or via shape of the GDS in the
 keep-out or outside the obstructions and pins of its layer. It reads V0 to
-V8 and M1 to M9, flattened with the partitions' layout, and leaves text out.
-In the same run ``keepout_placement`` placed a stand-in of the keep-out's
+V8 and M1 to M9, flattened with the partitions' layout, and leaves text out;
+``make handoff`` runs it on the handed-over LEF and GDS, and it passed on
+the current files (HC). In run ``keepout1`` ``keepout_placement`` placed a stand-in of the keep-out's
 size in the corner with no overlap of the footprint. OpenROAD's
 ``check_placement`` never compares two blocks, so it cannot judge a sensor
 of class BLOCK placed there. The GDS also carries the placement blockage on
@@ -218,43 +212,45 @@ list it, whose mean is the run's clock arrival. Times are in ps.
 =============  ======  ======  =====  =====  =====  =====  =====
 Level          Clock   Corner  Min    Max    Mean   Skew   Run
 =============  ======  ======  =====  =====  =====  =====  =====
-``ecrx_port``  clk     SS      196.2  217.9  206.3  21.7   P-SO
-``ecrx_port``  clk     TT      144.8  159.9  152.1  15.2   P-SO
-``ecrx_port``  clk     FF      115.1  128.0  121.5  12.9   P-SO
-``ecrx_top``   clk     SS      408.5  523.9  441.5  115.4  T-SO
-``ecrx_top``   clk     TT      306.1  398.8  330.4  92.7   T-SO
-``ecrx_top``   clk     FF      246.8  328.6  267.6  81.8   T-SO
-``ecrx_top``   pclk    SS      128.3  190.8  135.1  62.5   T-SO
-``ecrx_top``   pclk    TT      96.0   144.1  102.0  48.1   T-SO
-``ecrx_top``   pclk    FF      77.9   117.5  83.4   39.6   T-SO
+``ecrx_port``  clk     SS      191.1  227.5  208.3  36.4   P-SO
+``ecrx_port``  clk     TT      141.5  166.7  153.8  25.2   P-SO
+``ecrx_port``  clk     FF      113.3  133.0  123.0  19.7   P-SO
+``ecrx_top``   clk     SS      357.7  433.9  383.8  76.2   T-SO
+``ecrx_top``   clk     TT      273.1  330.2  291.4  57.2   T-SO
+``ecrx_top``   clk     FF      225.5  271.8  239.6  46.4   T-SO
+``ecrx_top``   pclk    SS      123.1  168.0  128.0  44.9   T-SO
+``ecrx_top``   pclk    TT      92.2   125.9  96.5   33.7   T-SO
+``ecrx_top``   pclk    FF      75.2   102.5  79.1   27.3   T-SO
 =============  ======  ======  =====  =====  =====  =====  =====
 
 The clock trunk reports give the rise arrival at the sinks of each clock
 without derates, at SS and FF only, each corner timed in a session of its
-own, in the table below. At the top the sinks include the partitions'
-``clk`` pins, which the tree drives about one partition insertion delay
-ahead of the top's registers, so that the partitions' flops and the top's
-registers are balanced; the top's spread in this table is mostly that
-offset.
+own, in the table below. Their sinks are register clock pins: at the top,
+the top's own registers, not the partitions' ``clk`` pins. The top's tree
+drives those pins about one partition insertion delay ahead of its
+registers, and the partition's timing view carries that insertion on its
+``clk`` pin as clock tree path arcs (178.8 to 225.3 ps rise in the SS view
+of P-SO), so that the partitions' flops and the top's registers are
+balanced.
 
 =============  ======  ======  =====  =====  =====  =====
 Level          Clock   Corner  Min    Max    Skew   Run
 =============  ======  ======  =====  =====  =====  =====
-``ecrx_port``  clk     SS      188.4  223.0  34.6   P-CT
-``ecrx_port``  clk     FF      111.7  130.9  19.2   P-CT
-``ecrx_top``   clk     SS      212.7  530.4  317.8  T-CT
-``ecrx_top``   clk     FF      130.5  332.5  202.1  T-CT
-``ecrx_top``   pclk    SS      119.4  170.6  51.2   T-CT2
-``ecrx_top``   pclk    FF      73.1   104.0  30.9   T-CT2
+``ecrx_port``  clk     SS      185.1  232.4  47.3   P-CT
+``ecrx_port``  clk     FF      110.3  135.2  24.9   P-CT
+``ecrx_top``   clk     SS      346.8  438.2  91.4   T-CT
+``ecrx_top``   clk     FF      219.5  273.9  54.5   T-CT
+``ecrx_top``   pclk    SS      119.4  170.6  51.2   T-CT
+``ecrx_top``   pclk    FF      73.1   104.0  30.9   T-CT
 =============  ======  ======  =====  =====  =====  =====
 
 The top's registers in these tables are its own. The spread of ``pclk``
 at the top comes from the synchronizers of the partitions' hold signals,
-which sit beside the partitions and take their clock through two further
-buffers; ``pclk`` runs at 100 MHz. A register inside a
-partition sees the top's latency to the partition's ``clk`` pin followed by
-the partition's own, which the partition's timing model carries in its
-arcs.
+which sit beside the partitions (up to 168.0 ps at SS in T-SO), and from one
+spare cluster's flops; every other ``pclk`` register lies within 123.1 to
+129.3 ps. ``pclk`` runs at 100 MHz. A register inside a partition sees the
+top's latency to the partition's ``clk`` pin followed by the partition's
+own, which the partition's timing model carries in its arcs.
 
 6. Port budgets
 ===============
@@ -310,16 +306,16 @@ Supply pins              M6, 19 straps a net, 0.288   M9, 60 straps a net, 1.6 u
                          um wide at 5.4 um pitch      wide at 10.8 um pitch
 Grid layers              M1, M2, M5, M6               M1, M2, M5 to M9, with M7
                                                       onto the partitions' M6
-Power                    28.47 mW (P-SO)              180.2 mW with the six
+Power                    28.99 mW (P-SO)              184.0 mW with the six
                                                       partitions (T-SO)
-Current at 0.70 V        40.7 mA                      257.4 mA
+Current at 0.70 V        41.4 mA                      262.9 mA
 Share of the 2% drop     1.2%                         0.8%
-Drop on VDD              0.81% (P-SO)                 0.53% (T-SO)
-Drop on VSS              0.82% (P-SO)                 0.63% (T-SO)
+Drop on VDD              0.81% (P-SO)                 0.54% (T-SO)
+Drop on VSS              0.82% (P-SO)                 0.64% (T-SO)
 =======================  ===========================  ===========================
 
-The top's figures hold the six partitions at 28.47 mW each, so the top's
-own cells take 9.3 mW (13.3 mA). The static drop limit of 2% per rail is
+The top's figures hold the six partitions at 28.99 mW each, so the top's
+own cells take 10.1 mW (14.4 mA). The static drop limit of 2% per rail is
 shared out between the levels because their drops add. The partition's
 analysis feeds its supplies at the 152 points where the top's M7 straps
 land on its M6 pins, so the drop along M6 between them counts in the
@@ -347,7 +343,7 @@ Every flop save the synchronizers resets synchronously, so both clocks must
 run while their reset is asserted. The sequence below was simulated with
 ``make reset_sim``, which holds ``rst_n`` for 50.3 ns (52 ``clk`` cycles)
 and ``presetn`` for 51.7 ns with both clocks running, and then finds all 33
-control outputs known. A shorter reset was not simulated.
+control outputs known (``top-checks7``). A shorter reset was not simulated.
 
 1. Hold ``test_mode`` and ``scan_en`` at 0, start ``clk`` and ``pclk``, and
    assert ``rst_n`` and ``presetn``.
@@ -386,10 +382,10 @@ Chains       Flops                           Clock       Pins
 ===========  ==============================  ==========  ===============
 
 All 29 chains shift through the final netlists of both levels, 36,436 scan
-flops in all (scan flush runs). Four flops of the reset synchronizers have no
-scan twin and stay out of the chains. Inside the partition the flops of one
-clock-tree leaf or clock gate follow each other along a chain, so that most
-shift paths share their clock path.
+flops in all (scan flush runs, ``top-checks7``). Four flops of the reset
+synchronizers have no scan twin and stay out of the chains. Inside the
+partition the flops of one clock-tree leaf or clock gate follow each other
+along a chain, so that most shift paths share their clock path.
 
 9.2 Protocol
 ------------
@@ -403,10 +399,9 @@ output has a budget of 6 ns of the 10 ns period, and ``scan_en`` is held at
 timed as a mode of its own.
 
 ``scan_en`` must settle within 6 ns of the shift clock's mean arrival at the
-top's pin. Its tree in the top reaches the partitions' pins within 1.5 ns,
-and each partition's own tree reaches its SE pins in 386.6 ps at SS
-(``port-final3``). Flat timing of both levels (FT) meets ``shift``
-setup, the scan-enable paths included, with 2.58 ns to spare at SS.
+top's pin. Flat timing of both levels (FT) meets ``shift`` setup, the
+scan-enable paths through the top's and the partitions' trees included,
+with 2.58 ns to spare at SS.
 
 Timing ``shift`` with OpenSTA 3.1 and the kit's Liberty needs the line that
 the handed-over ``shift`` constraints carry for every clock gate,
@@ -437,13 +432,13 @@ Every cell is LVT and named ``spare_<NN>_<kind>``, and every output is open.
 The partition holds 21 clusters and the top 42, about 1% of each level's
 cell area, placed so that every register lies within 30 um (Manhattan, to the
 cluster's centre) of one. On the routed partition the farthest register lies
-24.1 um from its cluster (``port-signoff7``). ``runs/ecrx_port/spares.csv``
+24.1 um from its cluster (``port-checks3``). ``runs/ecrx_port/spares.csv``
 gives each of its clusters' centre, the clock of its flops and the count of
 registers nearest to it, as ``make spare_coverage`` wrote it. A cluster of
 the partition stands at the same place in all six copies. On the routed and
 repaired top the farthest of its 7,472 registers lies 24.3 um from its
-cluster, and its 42 clusters take 73.5 um2, 0.98% of its 7,520 um2 of
-standard cells (``top-checks5``); ``runs/ecrx_top/spares.csv`` is its list,
+cluster, and its 42 clusters take 73.5 um2, 0.98% of its 7,521 um2 of
+standard cells (``top-checks7``); ``runs/ecrx_top/spares.csv`` is its list,
 written by ``make top-spare-coverage``. At the top, 34 clusters cover the
 registers and 8 are shared by region: 6 in the decoder, 1 by the APB
 registers and 1 by the error counters.
@@ -483,37 +478,38 @@ had read 16 to 20 ps less setup need on every input. For ``shift`` at the chip l
 netlist with its SPEF and ``LEVEL_shift_<corner>.sdc``. Sign-off judged the
 partition's views (run T-SO reads them) but not the top's.
 
-The hand-off check (HC) reads each level's handed-over netlist, SPEF and
-constraints in a fresh ``sta`` session, the top with the partition's Liberty
-view as its macro, and compares setup and hold WNS with sign-off at SS and
-FF in both modes, each corner with its own constraints file. A figure
-passes within 5 ps. The table below gives the check of the release run
-(``handoff5``, after ``make signoff`` of release 1.1 from a clean
-checkout), in ps.
+The hand-off check (HC) times each level for each mode at SS and FF in two
+fresh sessions: ``openroad`` on the final database with its SPEF and the
+level's own mode constraints, as sign-off reads them, and ``sta`` on the
+handed-over netlist, SPEF, constraints of that mode and corner and Liberty,
+the top with the handed-over partition view as its macro. It compares the
+setup and hold WNS and TNS, the failing endpoints, the worst clock and data
+transition and the counts of timed and excepted endpoints. Slacks and
+transitions pass within 0.5 ps, TNS within 0.5 ps for each failing
+endpoint, and counts must be equal; each WNS must also lie within 0.5 ps of
+sign-off's, and the timed and excepted endpoints summed over the modes must
+equal sign-off's. The table below gives the slacks of the current files
+(HC), in ps.
 
 =============  =====  ======  ===========  ==========  ===========  ==========
 Level          Mode   Corner  Setup HC     Setup SO    Hold HC      Hold SO
 =============  =====  ======  ===========  ==========  ===========  ==========
-``ecrx_port``  func   SS      28.8         28.8        25.0         25.0
-``ecrx_port``  func   FF      156.3        156.3       6.3          6.3
-``ecrx_port``  shift  SS      3,714.3      3,714.3     25.0         25.0
-``ecrx_port``  shift  FF      3,841.8      3,841.8     6.3          6.3
-``ecrx_top``   func   SS      28.9         28.9        18.7         18.7
-``ecrx_top``   func   FF      221.5        221.5       10.1         10.1
-``ecrx_top``   shift  SS      2,864.8      2,864.8     18.7         18.7
-``ecrx_top``   shift  FF      3,381.4      3,381.4     10.1         10.1
+``ecrx_port``  func   SS      38.0         38.0        26.4         26.4
+``ecrx_port``  func   FF      162.6        162.6       7.7          7.7
+``ecrx_port``  shift  SS      3,723.5      3,723.5     26.4         26.4
+``ecrx_port``  shift  FF      3,848.1      3,848.1     7.7          7.7
+``ecrx_top``   func   SS      9.7          9.7         24.6         24.6
+``ecrx_top``   func   FF      200.4        200.4       10.0         10.0
+``ecrx_top``   shift  SS      2,971.3      2,971.4     24.6         24.6
+``ecrx_top``   shift  FF      3,422.7      3,422.7     10.0         10.0
 =============  =====  ======  ===========  ==========  ===========  ==========
 
-Every figure equals sign-off's. The run before (``handoff3``) had failed
-the top's setup by 16.5 ps at func SS and 9.0 ps at FF, for two causes.
-The top's mode constraints then set a derate of 1.0 on the partition
-views' arcs, and ``write_sdc`` leaves out a derate of exactly 1.0, so the
-handed-over file derated those arcs; and the files fixed the reference
-register chosen at SS, while sign-off chooses the register nearest the mean
-arrival at each corner. The handed-over constraints were then given the
-1.0 lines and written for each corner. Release 1.2 derates the views' arcs
-in the mode constraints themselves, so the written derate lines apply to
-them in both sessions and no line is added.
+Both levels pass. Every figure of the handed-over files equals the
+database session's, and every slack equals sign-off's but the top's
+``shift`` setup at SS, 0.1 ps under it. The handed-over constraints are
+written for each corner, since the reference register of the port budgets
+differs by corner (section 6), and they carry the mode constraints' derate
+lines, which apply to the partition views' arcs in both sessions.
 
 11. Estimates
 =============
@@ -526,7 +522,7 @@ Figure                               Reason
 ===================================  ============================================
 Power of both levels (section 7)     the banks' power is what the model and
                                      3 mW a bank state, and 23.68 of the
-                                     partition's 28.47 mW are its banks (P-SO)
+                                     partition's 28.99 mW are its banks (P-SO)
 Drop of both levels (section 7)      it rests on that power
 Timing of paths at a bank            the typical view, derated by 1.144 late
                                      and 0.87 early, stands in for SS and FF
@@ -553,44 +549,42 @@ The block relies on the conditions below, which lie outside it.
 13. Open items
 ==============
 
-Release 1.1 (commit ``efe8777``) passed one ``make signoff`` from a clean
-checkout (run ``release4``) on both levels with every project check of that
-commit, ``make handoff`` in the same checkout passed its view check
-(``handoff5``), and the release bars of both levels passed
-(``port-release4``, ``top-release4``). It misses the specification's 60 ps
-of clock transition at SS, which no check of that commit measured: the
-partition reads 68.7 ps and the top 82.1 ps (``clockslew1``). Release 1.2,
-with spare cells, the top's abstract with the keep-out open and trees
-changed for the clock transition, is not yet closed. The table
-below gives what integration should still know.
+Release 1.2 (commit ``5298282``) is signed off: ``make signoff`` from an
+empty ``build/`` in a clean clone passed the sign-off command on both
+levels (``release5``, on ``798c998``, whose Makefile then failed one
+project check; ``release6``, the fixed commit on the same databases, every
+check passing), its release bars passed (``port-release5``,
+``top-release5``), and ``make handoff`` passed with manifests of the clean
+commit (``handoff6``). The files these notes describe are main's after it:
+the same partition, and the top laid out again with its ``pclk`` trunk on
+M6 and M7, which passed its sign-off (T-SO), every top check
+(``top-checks7``) and ``make handoff`` (HC). No ``make signoff`` of that
+state from an empty ``build/`` in a clean clone, and no release bar, has run
+on it. The table below gives what integration should still know.
 
 =========================================  =====================================================
 Item                                       State
 =========================================  =====================================================
-Hand-off manifests                         name the commit ``efe8777...-dirty``, since the
-                                           sign-off run's ``--record`` changed one figure of
-                                           ``runs/signoff.csv`` before ``make handoff``
+Hand-off manifests                         HC's name the commit ``f2360b5...-dirty``, since the
+                                           run records were not yet committed; release 1.2's
+                                           (``handoff6``) name ``5298282`` with no local
+                                           change
 Estimates                                  the figures of section 11 rest on the SRAM's
                                            typical view
-Hold at FF                                 +3.1 ps in flat timing, +6.3 ps in the partition
-                                           (``top-checks3``, ``port-signoff5``): met, with
-                                           little margin
-Clock transition at SS                     over 60 ps on release 1.1 at both levels
-                                           (``clockslew1``); met by main at both levels
-                                           (44.0 ps, ``port-signoff7``; 57.0 ps,
-                                           ``top-checks5``)
-Flat timing of the top                     failed on main's earlier top (func SS
-                                           -11.9 ps, ``top-checks4``): the views'
-                                           arcs were not derated (section 10) and
-                                           ``u_port2`` was clocked 62 ps early; the
-                                           rebuilt top passes (+30.1 ps,
-                                           ``top-checks5``)
+Hold at FF                                 +7.7 ps in flat timing (FT) and in the partition
+                                           (P-SO): met, with little margin
+Setup at SS                                +9.7 ps at the top (T-SO): met, with little
+                                           margin
+Partition inputs                           the views' setup and hold values at the inputs
+                                           take no derate, so only flat timing times them
+                                           in full (section 10); FT passes, +30.4 ps
+                                           setup at SS in ``func``
+Clock transition at SS                     at most 44.0 ps in the partition and 57.0 ps at
+                                           the top (HC), within the specification's 60 ps;
+                                           release 1.1 exceeds it at both levels
+                                           (``clockslew1``)
 Keep-out in the top's abstract             release 1.1 blocks it with the rest of the
-                                           outline; main cuts it out (section 4)
+                                           outline; release 1.2 and main cut it out
+                                           (section 4)
 Capture timing                             not timed as a mode of its own (section 9.2)
-Hand-off check                             release 1.1's compared WNS only; main's compares
-                                           slacks, TNS, failing endpoints, transitions and
-                                           endpoint counts; it passed on release 1.1's
-                                           files (``handoff-check1``) and on main's
-                                           rebuilt levels (``handoff-check2``)
 =========================================  =====================================================

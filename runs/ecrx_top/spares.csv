@@ -1,6 +1,6 @@
 # Written by scripts/spare_coverage.py from 6_final.odb of ecrx_top
 cluster,x_um,y_um,flop_clock,nearest_registers
-spare_00,277.87,138.01,clk,405
+spare_00,277.87,138.01,clk,407
 spare_01,289.90,185.66,clk,249
 spare_02,250.15,189.76,clk,286
 spare_03,81.70,133.80,clk,521
@@ -18,14 +18,14 @@ spare_14,102.15,133.66,clk,381
 spare_15,285.63,111.77,clk,157
 spare_16,146.29,129.07,clk,140
 spare_17,57.41,111.56,clk,72
-spare_18,342.13,111.75,clk,42
+spare_18,342.11,111.75,clk,42
 spare_19,301.85,149.86,clk,240
-spare_20,454.23,111.70,clk,52
+spare_20,454.22,111.70,clk,52
 spare_21,137.49,111.54,clk,86
 spare_22,501.91,111.43,clk,13
 spare_23,250.14,207.94,clk,169
 spare_24,53.77,144.91,pclk,170
-spare_25,370.62,111.79,clk,21
+spare_25,370.58,111.77,clk,21
 spare_26,223.09,138.77,clk,170
 spare_27,286.01,206.09,clk,199
 spare_28,297.88,111.66,clk,37
@@ -39,6 +39,6 @@ spare_35,317.33,116.95,clk,62
 spare_36,321.12,208.97,clk,24
 spare_37,325.02,173.08,clk,13
 spare_38,246.25,169.59,clk,228
-spare_39,269.72,122.07,clk,258
+spare_39,269.67,122.05,clk,256
 spare_40,233.57,197.58,clk,151
 spare_41,261.56,177.81,clk,171
