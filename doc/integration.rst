@@ -72,6 +72,9 @@ File                            Content
 ``LEVEL_<corner>.lib``          timing model of ``func`` at SS, TT and FF
 ``LEVEL_<mode>_<corner>.sdc``   constraints of ``func`` and ``shift`` as timed on the
                                 routed tree at SS, TT and FF
+``LEVEL_clock_trunk.txt``       clock trunk report: each clock's trunk wire by layer
+                                and its share below the trunk layers, insertion and
+                                skew at SS and FF (section 5.2)
 ``tech/derate.tcl``             derates and transition limits of ``make tech``
 ``tech/liberty.mk``             Liberty lists of ``make tech`` by corner
 ``MANIFEST.txt``                each file's kind, corner or mode, size, sha256 and

@@ -22,16 +22,21 @@ handoff:
 	$(MAKE) --no-print-directory top-handoff
 	$(MAKE) --no-print-directory handoff-collect
 
-# Copies, netlists, constraints and manifest of one level: name, views folder,
-# final database, the partition's Liberty for the top with CORNER in its name,
-# sign-off report, the level's stages that the views come from, and the other
-# level's stamps that they read. The constraints are written for each mode
-# and corner, since the port budgets take as their reference the register
-# nearest the mean clock arrival, which differs by corner (at FF of
-# top-eco-slew2, another register, 9 ps earlier than the one chosen at SS),
-# and sign-off chooses it at each corner.
+# Copies, netlists, constraints, clock trunk report and manifest of one level:
+# name, views folder, final database, the partition's Liberty for the top with
+# CORNER in its name, sign-off report, the level's stages that the views come
+# from, the other level's stamps that they read, and the make goal of the
+# level's trunk report, which writes $(BUILD)/LEVEL/clock_trunk.txt and fails
+# on a trunk over its limit, so that the hand-off stops there. The
+# constraints are written for each mode and corner, since the port budgets
+# take as their reference the register nearest the mean clock arrival, which
+# differs by corner (at FF of top-eco-slew2, another register, 9 ps earlier
+# than the one chosen at SS), and sign-off chooses it at each corner.
 define handoff_level
 	rm -rf $(HANDOFF_BUILD)/$(1) && mkdir -p $(HANDOFF_BUILD)/$(1)/tech $(HANDOFF_LOGS)
+	$(MAKE) --no-print-directory $(8) > $(HANDOFF_LOGS)/$(1)_clock_trunk.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/$(1)_clock_trunk.log; exit 1; }
+	cp $(BUILD)/$(1)/clock_trunk.txt $(HANDOFF_BUILD)/$(1)/$(1)_clock_trunk.txt
 	cp $(foreach suffix,.gds .lef .spef _SS.lib _TT.lib _FF.lib $(if $(filter ecrx_top,$(1)),_tech.lef),$(2)/$(1)$(suffix)) \
 	  $(HANDOFF_BUILD)/$(1)/
 	cp $(TECH_DIR)/derate.tcl $(TECH_DIR)/liberty.mk $(HANDOFF_BUILD)/$(1)/tech/
@@ -42,7 +47,8 @@ define handoff_level
 	  MODE_SDC=constraints/$(1)_$(mode).sdc HANDOFF_SDC=$(HANDOFF_BUILD)/$(1)/$(1)_$(mode)_$(corner).sdc \
 	  $(OPENROAD) -no_splash -threads 4 -exit flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/$(1)_$(mode)_$(corner).log 2>&1 &&)) true
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF_BUILD)/$(1) --views $(2) --odb $(3) \
-	  --constraints constraints --tech $(TECH_DIR) --stamps $(BUILD)/$(1) --stages $(6) \
+	  --constraints constraints --tech $(TECH_DIR) --trunk-settings flow/$(1)/clock_trunk.toml \
+	  --stamps $(BUILD)/$(1) --stages $(6) \
 	  $(if $(7),--upstream $(7)) --signoff $(5) --kit $(KIT)
 endef
 
@@ -52,11 +58,12 @@ HANDOFF_PORT_STAGES = synth floorplan place cts grt route finish views
 HANDOFF_TOP_STAGES  = synth floorplan place cts grt route finish eco eco_slew views
 
 handoff-port:
-	$(call handoff_level,ecrx_port,$(PORT_VIEWS),$(PORT_RESULTS)/6_final.odb,,$(HANDOFF_PORT_SIGNOFF),$(HANDOFF_PORT_STAGES))
+	$(call handoff_level,ecrx_port,$(PORT_VIEWS),$(PORT_RESULTS)/6_final.odb,,$(HANDOFF_PORT_SIGNOFF),$(HANDOFF_PORT_STAGES),,\
+	  port-clock-trunk)
 
 handoff-top: handoff-port
 	$(call handoff_level,ecrx_top,$(TOP_HANDOFF),$(TOP_FINAL)/6_final.odb,$(HANDOFF_PORT)/ecrx_port_CORNER.lib,\
-	  $(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_STAGES),$(PORT_BUILD)/views.stamp)
+	  $(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_STAGES),$(PORT_BUILD)/views.stamp,top-clock-trunk)
 
 handoff-collect: handoff-top
 	@$(MAKE) --no-print-directory handoff_check

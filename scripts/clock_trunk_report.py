@@ -17,8 +17,8 @@ failures = []
 
 
 def fail(message):
+    """A failure, printed once at the end of the report and in the summary line."""
     failures.append(message)
-    print(f"FAIL  {message}")
 
 
 def tcl(design, command):

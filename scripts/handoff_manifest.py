@@ -34,7 +34,7 @@ def commit():
     return head + ("-dirty" if changed else "")
 
 
-def files(level, views, odb, constraints, tech):
+def files(level, views, odb, constraints, tech, trunk_settings):
     """Each hand-off file with its kind, corner or mode, and the files it comes from."""
     spef = views / f"{level}.spef"
     gds = "layout, GDSII, with the partitions' layout" if level == "ecrx_top" else "layout, GDSII"
@@ -56,6 +56,8 @@ def files(level, views, odb, constraints, tech):
     if level == "ecrx_top":
         rows.append((f"{level}_tech.lef", "kit technology LEF with the OVERLAP layer added", "-",
                      [views / f"{level}_tech.lef"]))
+    rows.append((f"{level}_clock_trunk.txt", "clock trunk wire of every clock by layer, insertion and skew",
+                 "SS FF", [odb, odb.with_suffix(".spef"), constraints / f"{level}_func.sdc", trunk_settings]))
     rows += [("tech/derate.tcl", "derates and transition limits of make tech", "all", [tech / "derate.tcl"]),
              ("tech/liberty.mk", "Liberty lists of make tech, build paths", "SS TT FF", [tech / "liberty.mk"])]
     return rows
@@ -85,6 +87,8 @@ def main():
     parser.add_argument("--odb", required=True, type=Path, help="the final database")
     parser.add_argument("--constraints", required=True, type=Path, help="folder of the mode constraints")
     parser.add_argument("--tech", required=True, type=Path, help="folder of make tech")
+    parser.add_argument("--trunk-settings", required=True, type=Path,
+                        help="the level's clock trunk settings, which its trunk report read")
     parser.add_argument("--stamps", required=True, type=Path, help="build folder of the level")
     parser.add_argument("--stages", required=True, nargs="+",
                         help="every stage that the views come from, in the order of the flow")
@@ -122,7 +126,8 @@ def main():
     # Hand-off files
     rows = []
     hashes = {}
-    for name, kind, scope, sources in files(args.level, args.views, args.odb, args.constraints, args.tech):
+    for name, kind, scope, sources in files(args.level, args.views, args.odb, args.constraints, args.tech,
+                                            args.trunk_settings):
         path = args.dir / name
         if not path.is_file() or path.stat().st_size == 0:
             sys.exit(f"handoff_manifest: missing or empty {path}")

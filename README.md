@@ -172,7 +172,7 @@ machine image.
 | `make top-eco-slew` | a last slew round on the repair's extracted parasitics, then a setup round in the func mode at SS on the slew round's routed and extracted result, each with every trunk net whose fixed wire touches another net's shape routed again (`trunk_shorts.py`), routed the same way; its result, the flow variant `eco_slew`, is what the hand-off, the checks and sign-off read |
 | `make top-eco-wires` | the routed repair's wire comparison: every net that the two repair stages did not touch must keep its wires (failing case `make test_wire_digest`) |
 | `make top-handoff` | top hand-off views, as for the partition |
-| `make handoff` | both levels' views, collected with a manifest into `build/handoff/`, and timed again against sign-off (`make handoff_check`, failing case `make test_handoff_check`) |
+| `make handoff` | both levels' views and clock trunk reports (each level's trunk report runs again, and a trunk over its limit stops the hand-off), collected with a manifest into `build/handoff/`, and timed again against sign-off (`make handoff_check`, failing case `make test_handoff_check`) |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make signoff-record` | the sign-off command on each level with `--record`, which rewrites `runs/signoff.csv`; run once on the closing databases and committed ahead of a release commit |
 | `make spare_coverage top-spare-coverage` | spare clusters whole, on their own ties, clear of the keep-out, the channels and the clock trunks, and every register within 30 um of one, on each routed level (failing cases `make test_spare_coverage test_spare_coverage_routed`) |
