@@ -561,9 +561,9 @@ check passing), its release bars passed (``port-release5``,
 commit (``handoff6``). The files these notes describe are main's after it:
 the same partition, and the top laid out again with its ``pclk`` trunk on
 M6 and M7, which passed its sign-off (T-SO), every top check
-(``top-checks7``) and ``make handoff`` (HC). No ``make signoff`` of that
-state from an empty ``build/`` in a clean clone, and no release bar, has run
-on it. The table below gives what integration should still know.
+(``top-checks7``), ``make handoff`` (HC) and the release bars of both
+levels (``port-release6``, ``top-release6``). No ``make signoff`` of that
+state from an empty ``build/`` in a clean clone has run on it. The table below gives what integration should still know.
 
 =========================================  =====================================================
 Item                                       State

@@ -139,3 +139,6 @@ top-record3,ecrx_top,signoff,9.7,0.0,10.0,,0,7520.5,"signoff run signoff/ecrx_to
 top-checks7,ecrx_top,checks,30.4,0.0,7.7,,,,"top checks on top-trunks1: trunk clk 4.20% (311.5 of 7,412.2 um) and pclk 2.57% (7.9 of 308.0 um) below M6, both pass; top-test-clock-trunk rejects top_clk_only.toml (pclk left out); flat_timing PASS (func SS +30.4, hold +24.6; FF hold +7.7; shift SS +2,581.9); wire comparison PASS (0 of 53,109 untouched changed, 748 touched, 763 new); clock_slew 9,478 pins; spare_coverage PASS 24.3 um, clear of 225 trunk nets of both clocks; check_top_floorplan met; SLVT 18.5%/27.4%; reset_sim 33 known; scan flush 29 chains 36,436"
 handoff7,both,handoff,9.7,,10.0,,,,"make handoff on port-signoff9 and top-record3 (top-trunks1), 03:50 to 03:58:05 UTC, exit 0: view check PASS on both levels (every figure equal, 0.0 ps), keep-out check PASS on the top's LEF and GDS; manifests name f2360b5-dirty (the records not yet committed)"
 port-checks3,ecrx_port,checks,,,,,,,"make -k spare_coverage test_spare_coverage_routed check_floorplan scan_flush clock_slew on port-signoff9's partition (f2360b5 build), exit 0: spare_coverage PASS 24.1 um, 21 clusters 0.97% (changed --trunk-clock option); test_spare_coverage_routed rejects its case; check_floorplan met (52.4%); scan_flush PASS 4 chains 4,828; clock_slew PASS 5,855 pins"
+port-release6,ecrx_port,release,38.0,0.0,7.7,,0,3799.2,"signoff run signoff/ecrx_port.toml --release -j 4 on port-signoff9's partition (main, 46b8591: stages as f2360b5), 05:01:39 to 05:19:33 UTC beside release7's first stages: SIGNOFF PASS ecrx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; survivors 16, 22, 95, 98"
+handoff8,both,handoff,9.7,,10.0,,,,"make handoff at 0e6fd88 with the trunk reports handed over (56eb924's handoff.mk and manifest), on port-signoff9 and top-record3 (top-trunks1), 05:19:40 to 05:29:01 UTC, exit 0: both trunk reports ran again and pass, ecrx_port_clock_trunk.txt and ecrx_top_clock_trunk.txt in the folders and manifests (17 and 18 files); view check PASS on both levels, keep-out check PASS; with the partition's trunk report replaced by false, make handoff-port stopped (exit 2) before copying any view"
+top-release6,ecrx_top,release,9.7,0.0,10.0,,0,7520.5,"signoff run signoff/ecrx_top.toml --release -j 8 on top-record3's top (top-trunks1, main 46b8591), 05:29:16 to 06:13:14 UTC beside release7's top stages: SIGNOFF PASS ecrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults; survivors 23, 29, 101"

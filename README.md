@@ -31,9 +31,12 @@ flat timing included (`top-checks7`), and `make handoff` passed both view
 checks and the keep-out check (`handoff7`). The partition, built again on the same
 machine from the same files, gave release 1.2's figures and passed its
 sign-off with `record` judged (`port-signoff9`) and its own checks
-(`port-checks3`). No `make signoff` of this
-state from an empty `build/` in a clean clone, and no release bar, has run
-on it (*Open items*).
+(`port-checks3`). The release bars passed on both levels' databases:
+`SIGNOFF PASS ecrx_port: 29 passed` (`port-release6`) and `SIGNOFF PASS
+ecrx_top: 30 passed` (`top-release6`), with the same survivors as release
+1.2's draws. `make handoff` now hands over each level's clock trunk report
+too (`handoff8`). No `make signoff` of this state from an empty `build/` in
+a clean clone has run on it (*Open items*).
 
 Release 1.2 is commit `5298282`; its records are in the commits after it. Against release 1.1 it adds spare cells at
 both levels (section *Spare cells* below), the top's abstract with the
@@ -113,7 +116,7 @@ runs `port-record3` and `top-record3`.
 
 | Closed | Open |
 |---|---|
-| both levels through the sign-off command from an empty `build/` in a clean clone, with `record` judged (`release5`); the release bars of both levels (`port-release5`, `top-release5`); every project check, the partition's clock transition at SS on the same databases under the fixed Makefile (`release6`); `make handoff` with both view checks, the keep-out check and manifests of the clean commit (`handoff6`); flat timing in both modes at SS and FF; clock transition at SS at both levels; spare cells at both levels; on main, the `pclk` trunk on M6 and M7 with the top's sign-off, checks and hand-off again (`top-record3`, `top-checks7`, `handoff7`) | a `make signoff` of main from an empty `build/` in a clean clone and the release bars on it; the notes under *Open items* below |
+| both levels through the sign-off command from an empty `build/` in a clean clone, with `record` judged (`release5`); the release bars of both levels (`port-release5`, `top-release5`); every project check, the partition's clock transition at SS on the same databases under the fixed Makefile (`release6`); `make handoff` with both view checks, the keep-out check and manifests of the clean commit (`handoff6`); flat timing in both modes at SS and FF; clock transition at SS at both levels; spare cells at both levels; on main, the `pclk` trunk on M6 and M7 with the top's sign-off, checks and hand-off again (`top-record3`, `top-checks7`, `handoff7`), the release bars on it (`port-release6`, `top-release6`) and the trunk reports in the hand-off (`handoff8`) | a `make signoff` of main from an empty `build/` in a clean clone; the notes under *Open items* below |
 
 ## Spare cells
 
@@ -196,7 +199,7 @@ folder elsewhere.
 
 | Item | State |
 |---|---|
-| Main after release 1.2 | the top was laid out again with the `pclk` trunk on M6 and M7 (`top-trunks1`) and passed its sign-off and every top check (`top-record3`, `top-checks7`); no `make signoff` of main from an empty `build/` in a clean clone and no release bar has run on it |
+| Main after release 1.2 | the top was laid out again with the `pclk` trunk on M6 and M7 (`top-trunks1`) and passed its sign-off and every top check (`top-record3`, `top-checks7`) and the release bars of both levels (`port-release6`, `top-release6`); no `make signoff` of main from an empty `build/` in a clean clone has run on it |
 | Release 1.2 from an empty `build/` | `release5` (clean clone of `798c998`, every stage built) ended with exit status 2: the partition's `clock_slew` got no Liberty files in the first make of an empty `build/`; `5298282` fixes the Makefile, and its `make signoff` passed on `release5`'s databases (`release6`), but no `make signoff` of the fixed commit from an empty `build/` has run (about 4 h 50 min) |
 | Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; release 1.2 meets it at both levels (5,855 and 9,478 clock pins at 60 ps or less, `release6`, `top-checks6`) |
 | Hand-off manifests of release 1.1 | name the commit as `efe8777...-dirty`, because the release run's `--record` changed `runs/signoff.csv`; `make signoff` no longer records, `make signoff-record` does |
