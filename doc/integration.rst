@@ -562,16 +562,17 @@ commit (``handoff6``). The files these notes describe are main's after it:
 the same partition, and the top laid out again with its ``pclk`` trunk on
 M6 and M7, which passed its sign-off (T-SO), every top check
 (``top-checks7``), ``make handoff`` (HC) and the release bars of both
-levels (``port-release6``, ``top-release6``). No ``make signoff`` of that
-state from an empty ``build/`` in a clean clone has run on it. The table below gives what integration should still know.
+levels (``port-release6``, ``top-release6``). ``make signoff`` of that state
+from an empty ``build/`` in a clean clone repeated every figure of P-SO and
+T-SO and passed on both levels with every project check (``release7``), and
+``make handoff`` passed in the same clone (``handoff9``). The table below gives what integration should still know.
 
 =========================================  =====================================================
 Item                                       State
 =========================================  =====================================================
-Hand-off manifests                         HC's name the commit ``f2360b5...-dirty``, since the
-                                           run records were not yet committed; release 1.2's
-                                           (``handoff6``) name ``5298282`` with no local
-                                           change
+Hand-off manifests                         ``handoff9``'s name ``7496303`` with no local
+                                           change; HC's name ``f2360b5...-dirty``, since its
+                                           run records were not yet committed
 Estimates                                  the figures of section 11 rest on the SRAM's
                                            typical view
 Hold at FF                                 +7.7 ps in flat timing (FT) and in the partition

@@ -142,3 +142,5 @@ port-checks3,ecrx_port,checks,,,,,,,"make -k spare_coverage test_spare_coverage_
 port-release6,ecrx_port,release,38.0,0.0,7.7,,0,3799.2,"signoff run signoff/ecrx_port.toml --release -j 4 on port-signoff9's partition (main, 46b8591: stages as f2360b5), 05:01:39 to 05:19:33 UTC beside release7's first stages: SIGNOFF PASS ecrx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; survivors 16, 22, 95, 98"
 handoff8,both,handoff,9.7,,10.0,,,,"make handoff at 0e6fd88 with the trunk reports handed over (56eb924's handoff.mk and manifest), on port-signoff9 and top-record3 (top-trunks1), 05:19:40 to 05:29:01 UTC, exit 0: both trunk reports ran again and pass, ecrx_port_clock_trunk.txt and ecrx_top_clock_trunk.txt in the folders and manifests (17 and 18 files); view check PASS on both levels, keep-out check PASS; with the partition's trunk report replaced by false, make handoff-port stopped (exit 2) before copying any view"
 top-release6,ecrx_top,release,9.7,0.0,10.0,,0,7520.5,"signoff run signoff/ecrx_top.toml --release -j 8 on top-record3's top (top-trunks1, main 46b8591), 05:29:16 to 06:13:14 UTC beside release7's top stages: SIGNOFF PASS ecrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults; survivors 23, 29, 101"
+release7,both,release,,,,,,,"make signoff of 46b8591 in a clean clone with the locked limits beside it and build empty, 04:59:43 to 09:12:12 UTC (4 h 12 min 29 s), exit status 0: every stage built (partition 1,960 s, top 9,886 s; repair route recovered once from DRT-1231, 0 violations); the top's 5_route.odb byte-equal to the working build's and every stage report equal; SIGNOFF PASS ecrx_port 29 passed and ecrx_top 30 passed with record judged, every report figure equal to port-signoff9 and top-record3; every project check passed (trunks 2.98%, 4.20%, 2.57%; flat timing func SS +30.4; wire digest; floorplans; reset_sim 33; scan flush 4,828 and 36,436; spares; clock slew 5,855 and 9,478 pins)"
+handoff9,both,handoff,9.7,,10.0,,,,"make handoff in release7's clone brought to 7496303 (no stage input changed), 09:12:36 to 09:23:16 UTC, exit 0: every stage current; view check PASS on both levels, every figure equal to handoff8's; keep-out check PASS; trunk reports handed over; manifests name 7496303 with no local change; netlists, Liberty views and trunk reports byte-equal to handoff8's, the top's GDS not (no layout comparison run)"

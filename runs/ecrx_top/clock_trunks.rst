@@ -205,8 +205,9 @@ its failing case rejected (``1 spare nets touch the clock trunk``);
 scan flops; ``clock_slew`` PASS, 5,855 clock pins at 60 ps or less. All
 equal release 1.2's figures.
 
-Not run on this state: a ``make signoff`` from an empty ``build/`` in a
-clean clone, and the release bars (``--release``) of either level.
+The release bars, the hand-off with its trunk reports and a ``make
+signoff`` from an empty ``build/`` in a clean clone ran on this state
+afterwards (section 5).
 
 The trunk route and the report define the trunk differently: the route
 takes the nets from the port whose every load drives a clock net, and
@@ -215,3 +216,65 @@ port that reaches no register clock pin. The report's ``pclk`` trunk has
 two nets more than the route's (section 2), and its ``clk`` trunk more nets
 than the route's 219, which the signal route lays under the clock layer
 range.
+
+5. Release bars, hand-off and a clean build
+===========================================
+
+The release bars ran in the working checkout at ``46b8591``, whose stages
+were built at ``f2360b5`` with the same inputs, each with its own output
+folder: ``signoff run signoff/ecrx_port.toml --release -j 4``
+(``port-release6``, 05:01:39 to 05:19:33 UTC) printed ``SIGNOFF PASS
+ecrx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, and ``signoff run signoff/ecrx_top.toml --release -j 8``
+(``top-release6``, 05:29:16 to 06:13:14 UTC) printed ``SIGNOFF PASS
+ecrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``.
+Their mutant draws left the same survivors as release 1.2's: 16, 22, 95
+and 98 in the partition's, 23, 29 and 101 in the top's, each kept with its
+argument in the run record of the bench and mutants.
+
+The requirements list a per-level report of clock trunk wire by layer among
+the deliverables, and the hand-off folders did not carry it. ``make
+handoff`` now runs each level's trunk report again, stops if it fails, and
+copies it as ``LEVEL_clock_trunk.txt``, which the manifest lists with the
+database, SPEF, constraints and trunk settings it comes from (``56eb924``).
+``handoff8`` (05:19:40 to 05:29:01 UTC, exit status 0) passed the view
+check on both levels and the keep-out check with both reports in place,
+17 files in the partition's folder and 18 in the top's. With the
+partition's report replaced by ``false`` on the command line,
+``make handoff-port`` stopped with exit status 2 before copying any view.
+
+``make signoff`` of ``46b8591`` ran in a clean clone with the locked limits
+beside it and ``build/`` empty (``release7``, 04:59:43 to 09:12:12 UTC,
+4 h 12 min 29 s), beside the release bars above. It built every stage:
+the partition's in 1,960 s (synthesis 64, floorplan 54, placement 168,
+tree 107, global route 451, route 875, finish 141, views 78), the top's in
+9,886 s (synthesis 113, floorplan 77, placement 346, tree 366, global route
+2,267, route 1,347, finish 476, repair 3,931, slew stage 915, views 118).
+The repair's route stopped once with ``DRT-1231`` on
+``cw_slot[25]$_DFF_P_/SI``, routed that net again, and ended with 0
+router violations. The top's routed database before the repair is the same
+file, byte for byte, as the working build's; every stage report of the top
+(tree, global route, repair, slew stage at SS and FF) and the partition's
+final database are the same too. The top's final database has the working
+build's size, 158,901,977 bytes, but 13,633,544 of its bytes differ; which
+records differ was not examined. Both levels passed the sign-off command
+with ``record`` judged against the committed ``runs/signoff.csv``,
+``SIGNOFF PASS ecrx_port: 29 passed`` and ``SIGNOFF PASS ecrx_top: 30
+passed``, with every figure of their reports equal to ``port-signoff9``'s
+and ``top-record3``'s. Every project check passed: the trunk reports
+(2.98% below M5; ``clk`` 4.20% and ``pclk`` 2.57% below M6), flat timing
+(``func`` SS +30.4 ps, ``shift`` SS +2,581.9 ps), the wire comparison,
+both floorplan checks, the reset simulation (33 control outputs known),
+scan flush (4 chains of 4,828 and 29 chains of 36,436 flops), spare
+coverage and clock transition at SS (5,855 and 9,478 clock pins at 60 ps or
+less). The run ended with exit status 0 and left the checkout clean.
+
+The clone was then brought to ``7496303``, which changes the hand-off and
+the records but no stage's inputs, and ``make handoff`` ran in it
+(``handoff9``, 09:12:36 to 09:23:16 UTC): every stage current, exit status
+0, the view check PASS on both levels with every figure equal to
+``handoff8``'s, the keep-out check PASS, 17 and 18 files listed, and both
+manifests name ``7496303`` with no local change. The handed-over netlist,
+Liberty views and trunk reports are byte-equal to ``handoff8``'s; the top's
+GDS differs in its bytes, and no layout comparison of the two was run.
+

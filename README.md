@@ -35,8 +35,15 @@ sign-off with `record` judged (`port-signoff9`) and its own checks
 `SIGNOFF PASS ecrx_port: 29 passed` (`port-release6`) and `SIGNOFF PASS
 ecrx_top: 30 passed` (`top-release6`), with the same survivors as release
 1.2's draws. `make handoff` now hands over each level's clock trunk report
-too (`handoff8`). No `make signoff` of this state from an empty `build/` in
-a clean clone has run on it (*Open items*).
+too (`handoff8`). `make signoff` of main at `46b8591` in a clean clone,
+with the locked limits beside it and `build/` empty (`release7`, 4 h 12 min),
+built every stage of both levels, repeated every figure of `port-signoff9`
+and `top-record3` exactly, passed the sign-off command on both levels with
+`record` judged (`SIGNOFF PASS ecrx_port: 29 passed`, `SIGNOFF PASS
+ecrx_top: 30 passed`) and every project check, and ended with exit status
+0. `make handoff` in the same clone, brought to `7496303` (no stage input
+changed), passed both view checks and the keep-out check with manifests of
+the clean commit (`handoff9`).
 
 Release 1.2 is commit `5298282`; its records are in the commits after it. Against release 1.1 it adds spare cells at
 both levels (section *Spare cells* below), the top's abstract with the
@@ -116,7 +123,7 @@ runs `port-record3` and `top-record3`.
 
 | Closed | Open |
 |---|---|
-| both levels through the sign-off command from an empty `build/` in a clean clone, with `record` judged (`release5`); the release bars of both levels (`port-release5`, `top-release5`); every project check, the partition's clock transition at SS on the same databases under the fixed Makefile (`release6`); `make handoff` with both view checks, the keep-out check and manifests of the clean commit (`handoff6`); flat timing in both modes at SS and FF; clock transition at SS at both levels; spare cells at both levels; on main, the `pclk` trunk on M6 and M7 with the top's sign-off, checks and hand-off again (`top-record3`, `top-checks7`, `handoff7`), the release bars on it (`port-release6`, `top-release6`) and the trunk reports in the hand-off (`handoff8`) | a `make signoff` of main from an empty `build/` in a clean clone; the notes under *Open items* below |
+| both levels through the sign-off command from an empty `build/` in a clean clone, with `record` judged (`release5`); the release bars of both levels (`port-release5`, `top-release5`); every project check, the partition's clock transition at SS on the same databases under the fixed Makefile (`release6`); `make handoff` with both view checks, the keep-out check and manifests of the clean commit (`handoff6`); flat timing in both modes at SS and FF; clock transition at SS at both levels; spare cells at both levels; on main, the `pclk` trunk on M6 and M7 with the top's sign-off, checks and hand-off again (`top-record3`, `top-checks7`, `handoff7`), the release bars on it (`port-release6`, `top-release6`), the trunk reports in the hand-off (`handoff8`), and `make signoff` of main from an empty `build/` in a clean clone with its hand-off (`release7`, `handoff9`) | the notes under *Open items* below |
 
 ## Spare cells
 
@@ -199,13 +206,13 @@ folder elsewhere.
 
 | Item | State |
 |---|---|
-| Main after release 1.2 | the top was laid out again with the `pclk` trunk on M6 and M7 (`top-trunks1`) and passed its sign-off and every top check (`top-record3`, `top-checks7`) and the release bars of both levels (`port-release6`, `top-release6`); no `make signoff` of main from an empty `build/` in a clean clone has run on it |
-| Release 1.2 from an empty `build/` | `release5` (clean clone of `798c998`, every stage built) ended with exit status 2: the partition's `clock_slew` got no Liberty files in the first make of an empty `build/`; `5298282` fixes the Makefile, and its `make signoff` passed on `release5`'s databases (`release6`), but no `make signoff` of the fixed commit from an empty `build/` has run (about 4 h 50 min) |
+| Main after release 1.2 | the top was laid out again with the `pclk` trunk on M6 and M7 (`top-trunks1`) and passed its sign-off and every top check (`top-record3`, `top-checks7`), the release bars of both levels (`port-release6`, `top-release6`) and `make signoff` from an empty `build/` in a clean clone (`release7`, `handoff9`); it is not marked as a release |
+| Release 1.2 from an empty `build/` | `release5` (clean clone of `798c998`, every stage built) ended with exit status 2: the partition's `clock_slew` got no Liberty files in the first make of an empty `build/`; `5298282` fixes the Makefile, and its `make signoff` passed on `release5`'s databases (`release6`), but no `make signoff` of the fixed commit itself from an empty `build/` has run; main's, with the same Makefile, has (`release7`) |
 | Clock transition at SS | release 1.1 misses the specification's 60 ps at SS at both levels, which no check of that commit measured; release 1.2 meets it at both levels (5,855 and 9,478 clock pins at 60 ps or less, `release6`, `top-checks6`) |
 | Hand-off manifests of release 1.1 | name the commit as `efe8777...-dirty`, because the release run's `--record` changed `runs/signoff.csv`; `make signoff` no longer records, `make signoff-record` does |
 | Views and derates | the Liberty views of both levels carry no derate (`write_timing_model` applies none, `make test_view_derate`); the top derates the partition views' delay arcs, but their setup and hold values at the inputs take none, so only flat timing times the partition's inputs in full (integration notes, section 10) |
 | Estimates | power, static drop and the bank paths rest on the SRAM's only view, typical (integration notes, section 11) |
 | Thin margins | hold at FF: +7.7 ps in flat timing (`top-checks7`) and in the partition (`port-signoff9`); setup at SS at the top +9.7 ps (`top-record3`); all pass, with little to spare |
-| Capture | not timed as a mode of its own (integration notes, section 13) |
+| Capture | not timed as a mode of its own (integration notes, section 9.2) |
 | Mutant survivors | seven of the ten of release 1.1's draws survive release 1.2's draws too (`port-release5`, `top-release5`): 22, 23 and 101 with a written argument that they change no output; 16, 29, 95 and 98 with one that no input within the lane protocol, the top's use of the partition and the design's assertions reaches them, and 16 and 98 are checked by no test at all (run record of the bench and mutants, section 4) |
 | Not judged | antenna (the kit has no antenna rules), frozen views and rebuilt views: the sign-off command printed each as not applicable |
