@@ -552,20 +552,21 @@ The block relies on the conditions below, which lie outside it.
 13. Open items
 ==============
 
-Release 1.2 (commit ``5298282``) is signed off: ``make signoff`` from an
-empty ``build/`` in a clean clone passed the sign-off command on both
-levels (``release5``, on ``798c998``, whose Makefile then failed one
-project check; ``release6``, the fixed commit on the same databases, every
-check passing), its release bars passed (``port-release5``,
-``top-release5``), and ``make handoff`` passed with manifests of the clean
-commit (``handoff6``). The files these notes describe are main's after it:
-the same partition, and the top laid out again with its ``pclk`` trunk on
-M6 and M7, which passed its sign-off (T-SO), every top check
-(``top-checks7``), ``make handoff`` (HC) and the release bars of both
-levels (``port-release6``, ``top-release6``). ``make signoff`` of that state
-from an empty ``build/`` in a clean clone repeated every figure of P-SO and
-T-SO and passed on both levels with every project check (``release7``), and
-``make handoff`` passed in the same clone (``handoff9``). The table below gives what integration should still know.
+Release 1.2 is commit ``5298282``. A clean clone of ``798c998``, with
+``build/`` empty, passed the sign-off command on both levels, and one
+project check failed there for a fault of the Makefile (``release5``); the
+fixed commit passed every check on the same databases (``release6``). Its
+release bars passed (``port-release5``, ``top-release5``), and ``make
+handoff`` passed with manifests of the clean commit (``handoff6``). The
+files these notes describe are main's after it: the same partition, and
+the top laid out again with its ``pclk`` trunk on M6 and M7, which passed
+its sign-off (T-SO), every top check (``top-checks7``), ``make handoff``
+(HC) and the release bars of both levels (``port-release6``,
+``top-release6``). ``make signoff`` of that state from an empty ``build/``
+in a clean clone repeated every figure of P-SO and T-SO and passed on both
+levels with every project check (``release7``), and ``make handoff`` passed
+in the same clone (``handoff9``). Main is not marked as a release. The
+table below gives what integration should still know.
 
 =========================================  =====================================================
 Item                                       State
